@@ -1,0 +1,84 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and worked concrete cases through it. Rows R1 to R10 come from that review. Rows S1 to S4 come from a second reading of the plan against the requirements. Each row gives the failing case, the fix in the specification, and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - After a register write completes, ``rst_n`` alone clears the compute side's last-seen toggle and the write is replayed. With an access pending, the same reset clears the response toggle and the write is lost.
+     - serious
+     - The compute side keeps its toggles and read data through ``rst_n`` alone and serves a pending access once after it. Toggles clear only under both resets. S2 corrects the register side's half of the plan's rule.
+     - Testbench runs test=reset_compute and test=reset_register. Register-handshake model.
+   * - R2
+     - A refill item that waits for a row's bank write misses the 15-cycle bound, and one already inside the bank macro when the row's mark issues lands stale and not pending.
+     - serious
+     - Items never wait. They are tracked from bank read to file write, marks and broadcasts match them at every stage, and a marked item is written pending.
+     - Case hazard_inflight. FIGURE result_cycles of the refill chains in test=chains.
+   * - R3
+     - A consumer in the beat after its producer, across a window switch, reads the old value, also when its entry is refilled in that cycle.
+     - serious
+     - The mark reaches every entry and item at the end of the issue cycle, so the next beat sees it without a bypass, and a refill write takes the mark of its own cycle.
+     - Case hazard_adjacent. Random cases. Issue-pipeline model.
+   * - R4
+     - A writeback broadcast to an entry's old tag overwrites a refill of the same cycle, and a pending item written in the broadcast cycle stays pending.
+     - serious
+     - A refill write wins over a broadcast to the old tag, and the broadcast is compared with the items at the write ports.
+     - Case hazard_broadcast. Random cases. Issue-pipeline model.
+   * - R5
+     - Interleaved rows in which one reads another's open result, a row across a block boundary, a beat in the wrong slot or an entry never refilled hang the block.
+     - serious
+     - Error codes 1 to 7 stop the solve and return the block to idle.
+     - Cases error_1 to error_7, each followed by good_small, in test=errors.
+   * - R6
+     - Stored idle beats push the 8,192-nonzero workload past the 1,024 beats that the memories hold.
+     - serious
+     - An idle-after flag inserts the idle slot without program memory.
+     - Case workload at exactly 1,024 stored beats.
+   * - R7
+     - Column lists as runs per word need about 1,088 words against 256.
+     - serious
+     - The two block memories form one 512-word stream with a refill mask and packed unknowns. S3 shows this is still short and adds index items.
+     - Case workload, built by the packer within the stated capacity.
+   * - R8
+     - Bank conflicts in a 32-entry refill cost a 16-beat block 2 cycles, which the budget did not count.
+     - serious
+     - The gather reads up to four banks a cycle into an eight-item prefetch buffer ahead of the window's release. The packer keeps each refill to eight reads a bank. The budget carries one cycle a block.
+     - Case refill16 in test=refill16. FIGURE solve_cycles of the workload.
+   * - R9
+     - 11,600 um2 of cells give 67% in the first core, above the 62% target.
+     - moderate
+     - The core estimate became about 258 x 172 um. The outline is fixed at RTL freeze from the synthesized area with scan flops.
+     - First synthesis with scan flops, and the floorplan script's utilization figure.
+   * - R10
+     - The cell ceiling of the limits lets a netlist three times the plan pass the size check.
+     - moderate
+     - No change, because the ceiling is a ceiling by rule. The cell count at first synthesis sets LANES, and a netlist above about 110,000 cells does not fit the sign-off machine in one level.
+     - Cell count at first synthesis in the runs table.
+   * - S1
+     - A refill item that starts its bank read after a row's mark, but before its writeback, is written with the old value and not pending, and the next block reads it.
+     - serious
+     - At its first cycle an item compares its unknown with the destination list, which holds every row from mark to writeback, and becomes pending on a match.
+     - Case hazard_late_refill. Refill-message model, whose variant without the compare fails.
+   * - S2
+     - A register-side reset while an access is under way lets the request toggle follow the response, so the compute side sees new toggles and replays the access, for as long as the reset lasts.
+     - serious
+     - The request toggle, address and data hold through a register-side reset, ``reg_ack`` stays low, and no new access starts until the synchronized response equals the request.
+     - Testbench run test=reset_register. Register-handshake model, whose variant with the plan's rule fails.
+   * - S3
+     - The 512-word stream brings 1,152 unknowns for 64 blocks, but 1,024 diagonals alone need 1,024, so scattered operands cannot be refilled.
+     - serious
+     - Destination, row end and idle-after are coded once a beat, and the freed index bits carry one refill item a beat for the next block. A 16-beat block then brings up to 18 + 16 items.
+     - Case workload with network-like scattered operands. Packer capacity figures.
+   * - S4
+     - Exchange-in or right-hand-side writes during a solve change a cached unknown under the solve, and a new right-hand side can overwrite a solution not yet sent.
+     - serious
+     - ``rhs_ready`` and ``bxi_ready`` stay low from a solve's start until its last exchange-out transfer.
+     - Testbench runs test=backpressure and test=ports.
