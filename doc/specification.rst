@@ -72,7 +72,7 @@ The macros' timing views are typical only. Timing takes them with a 10% derate, 
 Program format
 --------------
 
-A factor image has three parts: the values, one index word per beat, and the block stream. A beat is one issue slot of 8 lanes. A row occupies whole beats, and its padding lanes carry value 0. Their products are part of the row's sum, so a padding lane must read an entry that is valid and not pending.
+A factor image has three parts: the values, one index word per beat, and the block stream. A beat is one issue slot of 8 lanes. A row occupies whole beats, and its padding lanes carry value 0. Their products are part of the row's sum (0 x Inf gives NaN, and a zero product's sign can decide a zero sum's sign), so a padding lane reads the same entry as lane 0 of its beat.
 
 Index word
 ~~~~~~~~~~
@@ -154,7 +154,9 @@ A block's beats follow the previous block's beats in the index and value memorie
 Block stream capacity
 ~~~~~~~~~~~~~~~~~~~~~
 
-A block record takes 2 + ceil(s/3) words and the whole program must fit in 512 words. The index words add at most one item per beat of the previous block. The packer checks both limits. For the sustained workload of 64 blocks of 16 beats, each block can bring 18 items by the stream (8 words) and up to 14 by the previous block's beats, which covers a full 32-entry refill. By the stream alone it could bring 18, which does not cover the 16 new diagonals and the scattered operands of a network-like block.
+A block record takes 2 + ceil(s/3) words and the whole program must fit in 512 words. The index words add at most one item per beat of the previous block. The packer checks both limits. An index item is written about three cycles after its beat issues, so the packer leaves a block's last three beats without items, and a 16-beat block carries at most 13.
+
+For 64 blocks of 16 beats the stream gives 8 words a block on average, which is 18 items, and the previous block's beats give up to 13 more. Block 0 has no previous block, so full 32-entry refills in every block would need 517 words. The sustained workload therefore keeps each refill to at most 28 items and uses 440 of the 512 words (see the model's notes). By the stream alone a block could bring 18 items, which does not cover the 16 new diagonals and the scattered operands of a network-like block.
 
 Row and slot rules
 ~~~~~~~~~~~~~~~~~~
@@ -230,7 +232,9 @@ Up to four items start their bank read in a cycle, one per bank, in queue order 
 Program errors
 ~~~~~~~~~~~~~~
 
-Each error stops the solve. No further beat issues, rows already closed finish their writeback, and the block returns to idle with the code in STATUS and the beat number in ERROR_BEAT. No solution is sent. Where several errors meet in one cycle, the lowest code is reported.
+Each error stops the solve. No further beat issues, rows already closed finish their writeback, and the block returns to idle with the code in STATUS and the beat number in ERROR_BEAT. No solution is sent. Where several errors meet on one beat, the lowest code is reported.
+
+A beat-level error reports the beat being checked, and ``ROW_AT_END`` is checked with the other errors of the block's last beat. A header is judged when its block is due to start, so BAD_HEADER reports the first beat of that block, even though the gather reads the header earlier. For an index-item count that differs, that is the first beat of the block whose count differs, and for items carried by the last block, the beat number after the last beat. WATCHDOG reports the beat that waits.
 
 .. list-table::
    :header-rows: 1
