@@ -163,7 +163,7 @@ Row and slot rules
 
 - A row's first beat has ``dest`` set and its last beat ``row_end``. A row never crosses a block boundary.
 - Beats fill two row slots in turn. The slot parity is 0 at a block's first beat and toggles on every issued beat and on every idle slot. A stall does not toggle it.
-- The packer places successive beats of one row two slots apart. Where no row can fill a slot, it sets ``idle_after`` on the previous beat. An idle slot takes no program memory.
+- The packer places successive beats of one row two slots apart. Where no row can fill a slot, it sets ``idle_after`` on the previous beat. An idle slot takes no program memory. An idle-after flag on a block's last beat has no effect, because the next block starts at parity 0.
 - The row's sum is the lanes' products summed in tree order, then the beats' sums in issue order: ((t0 + t1) + t2) and so on. A single-beat row passes the adder with -0 as the other operand, which leaves every value unchanged.
 
 Arithmetic
@@ -188,7 +188,9 @@ Cycle c is the cycle in which a beat issues and its operands are read from the r
 
    * - Step
      - Registered at the end of cycle
-   * - Index word and values, registered at their macros
+   * - Index word registered at its macro
+     - c-2
+   * - Index word registered at the sequencer, values registered at their macros
      - c-1
    * - Register-file read into the lane operand registers, value into the lane value registers
      - c
@@ -215,19 +217,19 @@ Hazard rules
 
 These rules give every legal program the reference model's sequential result. The packer only decides the speed.
 
-- **Destination list.** A row's unknown enters a 16-deep list when its first beat issues and leaves it at the row's writeback, in order.
+- **Destination list.** A row's unknown enters the list when its first beat issues and leaves it at the row's writeback, in order. At most two open rows and twelve closed rows can be listed, so the list never fills.
 - **Mark.** When a beat with ``dest`` issues, every entry of both windows whose tag equals the row's unknown, and every refill item in flight with that unknown, is made pending at the end of the cycle.
 - **Refill start.** A refill item is in flight from the cycle its bank read starts until the cycle it is written to its entry. In its first cycle it compares its unknown with the destination list, including a row that writes back in that cycle and a row marked in that cycle. A match makes it pending.
 - **Broadcast.** The writeback compares its unknown with every entry's tag and every item in flight. Each match takes the value and clears pending, and the bank word is written in the same cycle.
 - **Refill write.** An item is written with its value and pending bit as updated by a mark or broadcast of the same cycle. A refill write to an entry wins over a broadcast that matches the entry's old tag.
-- **Issue.** A beat stalls while any operand entry is pending, while the destination list is full and the beat has ``dest``, and while the gather cannot take the beat's item.
+- **Issue.** A beat stalls while any operand entry is pending, and a beat that carries an item stalls until the gather has read the next block's record and can take the item.
 
 Refill
 ~~~~~~
 
 The gather reads block k+1's header, mask and stream items while block k runs, and passes the header to the sequencer. Its items are the stream items (entries from the mask) and the index items that block k's beats carry. An item never waits on a row. It reads its bank at once, and the hazard rules above give it the right value.
 
-Up to four items start their bank read in a cycle, one per bank, in queue order with the stream items first. Read data enters a prefetch buffer of eight items, which writes up to two entries a cycle. Reads may start before the window is released, and writes start once it is, which is when block k-1's last beat has issued. Block k+1 starts when its s + i items are written and block k's last beat has issued. The packer spreads each refill over the four banks, with no more than eight reads in one bank.
+Up to four items start their bank read in a cycle, one per bank, where each bank takes the oldest of the first four queued items that use it. The stream items are queued first. Read data enters a prefetch buffer of eight items, which writes up to two entries a cycle, and an item whose window is already released is written in the cycle its data arrives. Reads may start before the window is released, and writes start once it is, which is when block k-1's last beat has issued. Block k+1 starts when its s + i items are written and block k's last beat has issued. The packer spreads each refill over the four banks, with no more than eight reads in one bank.
 
 Program errors
 ~~~~~~~~~~~~~~
@@ -262,7 +264,7 @@ A beat-level error reports the beat being checked, and ``ROW_AT_END`` is checked
      - A beat count of 0 or past beat 1,024, s + i above 32, a mask whose bit count is not s, a refill into the window of the block before, index items in the first block, a block stream past word 511, or a count of index items that differs from the items that the previous block carried (for the last block, any item it carries).
    * - 7
      - ``WATCHDOG``
-     - No beat issued and no refill item written for 1,024 cycles while the solve runs.
+     - No beat issued and no refill item written for 1,024 cycles while the solve runs. The next beat to issue is reported.
 
 Solve sequence
 --------------
