@@ -134,7 +134,7 @@ Each factor-load transfer writes at the LOAD pointer, which then advances by one
      - Word pairs. Pointer n writes stream words 2n and 2n+1.
      - Word 2n in bits 31:0 and word 2n+1 in bits 63:32. Bits 127:64 are ignored.
 
-The pointer wraps at 2,048 in region 0, 1,024 in region 1 and 256 in region 2. The image itself is described in the specification's Program format section.
+The pointer wraps at 2,048 in region 0, 1,024 in region 1 and 256 in region 2, and a pointer written beyond its region's size is taken modulo that size. Region 3 transfers are accepted and dropped. A LOAD write wins over an advance in the same cycle. The image itself is described in the specification's Program format section.
 
 Register port
 -------------
@@ -191,7 +191,7 @@ Addresses count 32-bit words. Unmapped addresses read as zero and ignore writes.
      - RW
      - [9:0] Unknown of each exchange-list entry.
 
-STATUS.DONE, ERROR and ERROR_CODE clear when a solve starts. The counters hold their values until the next solve starts. Register reset values are zero apart from ID.
+A START write or an AUTO_START beat sets STATUS.BUSY and SOLVING in the next cycle. The core starts five cycles after it, once every transfer accepted before the readies fell has reached its memory. STATUS.DONE, ERROR and ERROR_CODE clear when a solve starts. The counters hold their values until the next solve starts, and ERROR_BEAT until the next error. Register reset values are zero apart from ID.
 
 Order and contention
 --------------------
@@ -214,7 +214,7 @@ Order and contention
    * - Solution out and exchange out on one bank
      - Never at once. The exchange list is read after the solution's last beat has been sent.
    * - ``rst_n`` alone
-     - The register side keeps running. The compute side is idle after the reset, with its registers at their reset values, and the solve in progress is lost. Streaming readies and valids are low during the reset. A register access waits without ``reg_ack`` and is served once after the reset.
+     - The register side keeps running. The compute side is idle after the reset, with its registers at their reset values, and the solve in progress is lost. Streaming readies and valids fall within four ``clk`` cycles of the pin and stay low during the reset. A transfer accepted in those cycles is lost with the reset. A register access waits without ``reg_ack`` and is served once after the reset.
    * - ``reg_rst_n`` alone
      - The compute side keeps running, and a solve goes on. ``reg_ack`` is low and no access is accepted during the reset. An access that had already crossed to the compute side is done exactly once, and its acknowledge is dropped.
    * - A transfer offered in the first cycle after ``rst_n`` rises
@@ -222,4 +222,4 @@ Order and contention
    * - A request raised in the first cycle after ``reg_rst_n`` rises
      - It waits until the register side is out of reset and the toggles agree, and is then done once with one ``reg_ack``.
    * - Both resets asserted together
-     - Everything clears, handshake toggles included.
+     - Everything clears, handshake toggles included. The two resets must overlap for at least three ``reg_clk`` cycles, because each side sees the other's reset through a synchronizer. A shorter overlap can clear one side only.
