@@ -237,15 +237,14 @@ def workload_case():
 
 # DEPENDENCY CHAINS
 
-def dependency_chain(rng, length):
+def dependency_chain(rng, length, pool_size=8, cover_pool=False):
     used = set()
     unknowns = pick_unknowns(rng, length, used, [length // 4 + 1] * 4)
-    pool = pick_unknowns(rng, 8, used, [8 - sum(bank(u) == b for u in unknowns) for b in range(4)])
+    pool = pick_unknowns(rng, pool_size, used, [8 - sum(bank(u) == b for u in unknowns) for b in range(4)])
     chain = []
     previous = None
     for number, unknown in enumerate(unknowns):
-        two_beats = length > 8 and number % 3 == 2
-        picks = rng.sample(pool, 8 if two_beats else rng.randint(0, 4))
+        picks = pool[number::length] if cover_pool else rng.sample(pool, rng.randint(0, 4))
         terms = [(unknown, near_one(rng))] + ([(previous, small(rng))] if previous is not None else [])
         terms += [(operand, small(rng)) for operand in picks]
         chain.append([(unknown, terms)])
@@ -254,8 +253,10 @@ def dependency_chain(rng, length):
 
 
 def chain_window_case(name, length, seed):
+    # Every window chain fills all 32 entries, so the first refill takes as long for a short chain as for a
+    # long one, and the difference of two solves is the chain alone.
     rng = random.Random(seed)
-    chain = dependency_chain(rng, length)
+    chain = dependency_chain(rng, length, pool_size=32 - length, cover_pool=True)
     options = Options(blocks=[list(range(length))], sort_block=False)
     return legal_case(name, chain, options, rng, chain_length=length)
 

@@ -1,0 +1,58 @@
+BENCH_BUILD := build/tb
+BENCH_JOBS ?= 2
+BENCH_PERIOD := 0.833
+BENCH_RUNS := workload chains refill16 hazards random errors fp backpressure reset_compute reset_register ports
+BENCH_SOURCES := $(shell cat tb/bench.f)
+BENCH_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
+BENCH_KIT := $(addprefix $(BENCH_BUILD)/kit/,fakeram_256x128.v fakeram_256x64.v fakeram7_256x32.v)
+BENCH_LIBRARY := $(addprefix -v ,$(BENCH_KIT) $(BENCH_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v)
+
+# A run passes when the last line it prints, apart from the simulator's own report, is BENCH PASS.
+bench_check = result=$$(grep -v '^- ' $(1) | tail -n 1); echo "$(2): $$result"; [ "$$result" = "BENCH PASS" ]
+
+.PHONY: bench bench-sim bench-bad
+
+# KIT MODELS
+# The kit's fakeram models OR a write into the old word. The run-time copies write the word.
+$(BENCH_KIT): $(BENCH_BUILD)/kit/%.v: $(BENCH_VERILOG)/%.v
+	mkdir -p $(@D)
+	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
+	grep -q 'mem\[addr_in\] <= wd_in;' $@
+
+# VERILATOR
+$(BENCH_BUILD)/verilator/trsv_tb: tb/bench.f $(BENCH_SOURCES) $(BENCH_KIT)
+	mkdir -p $(BENCH_BUILD)
+	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module trsv_tb \
+	  -Mdir $(BENCH_BUILD)/verilator -o trsv_tb -f tb/bench.f $(BENCH_LIBRARY) > $(BENCH_BUILD)/verilator_build.log 2>&1 \
+	  || { tail -n 20 $(BENCH_BUILD)/verilator_build.log; exit 1; }
+
+bench: $(BENCH_BUILD)/verilator/trsv_tb
+	mkdir -p $(BENCH_BUILD)/verilator_runs
+	failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  $< +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/verilator_runs/$$run.log 2>&1; \
+	  { $(call bench_check,$(BENCH_BUILD)/verilator_runs/$$run.log,$$run); } || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# SIMULATOR
+bench-sim: $(BENCH_KIT)
+	mkdir -p $(BENCH_BUILD)/sim_runs
+	failed=0; \
+	for run in $(BENCH_RUNS); do \
+	  $(call simulate,trsv_tb,--timescale 1ns/1ps -f tb/bench.f $(BENCH_LIBRARY) +test=$$run +period_ns=$(BENCH_PERIOD)) \
+	    > $(BENCH_BUILD)/sim_runs/$$run.log 2>&1; \
+	  { $(call bench_check,$(BENCH_BUILD)/sim_runs/$$run.log,$$run); } || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq 0 ]
+
+# BAD INPUT
+# One solution word of a copied case is changed, and the run must fail.
+bench-bad: $(BENCH_BUILD)/verilator/trsv_tb
+	rm -rf $(BENCH_BUILD)/bad_cases
+	mkdir -p $(BENCH_BUILD)/bad_cases
+	cp -r tests/cases/fp_corners $(BENCH_BUILD)/bad_cases/
+	sed -i '2y/0123456789abcdef/123456789abcdef0/' $(BENCH_BUILD)/bad_cases/fp_corners/solution.hex
+	$< +test=fp +cases=$(BENCH_BUILD)/bad_cases +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/bad_input.log 2>&1 || true
+	grep 'BENCH FAIL' $(BENCH_BUILD)/bad_input.log
+	! grep -q 'BENCH PASS' $(BENCH_BUILD)/bad_input.log
