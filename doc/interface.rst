@@ -141,6 +141,8 @@ Register port
 
 The register port uses a four-phase handshake on ``reg_clk``. The host raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata``, and holds all four until ``reg_ack`` is high. The block raises ``reg_ack`` once the access is done on the compute side, with the read data on ``reg_rdata`` (zero for a write). The host then drops ``reg_req``, and the block drops ``reg_ack`` in the next cycle. A new access starts when ``reg_req`` is high again while ``reg_ack`` is low. An access takes about eight ``reg_clk`` cycles, because the request and the response each cross two synchronizer flops.
 
+While ``reg_rst_n`` is asserted the host drops ``reg_req`` and ignores ``reg_ack``. A request still or again high after the reset is a new access. An access cut by the reset was either done once on the compute side or not at all, and is never acknowledged.
+
 Addresses count 32-bit words. Unmapped addresses read as zero and ignore writes.
 
 .. list-table::
@@ -222,4 +224,4 @@ Order and contention
    * - A request raised in the first cycle after ``reg_rst_n`` rises
      - It waits until the register side is out of reset and the toggles agree, and is then done once with one ``reg_ack``.
    * - Both resets asserted together
-     - Everything clears, handshake toggles included. The two resets must overlap for at least three ``reg_clk`` cycles, because each side sees the other's reset through a synchronizer. A shorter overlap can clear one side only.
+     - Everything clears, handshake toggles included. Each reset pulse, gap and overlap must last at least three ``reg_clk`` cycles, because each side sees the other's reset through a synchronizer. A shorter overlap can clear one side only.

@@ -212,12 +212,14 @@ Register file
 
 Each of the 64 entries holds a value, a 10-bit tag (the unknown it caches), a valid bit and a pending bit. Entries 0 to 31 form window 0 and entries 32 to 63 window 1. Lanes read only the active window, which is the current block's. At a solve's start every valid and pending bit is cleared.
 
+A window holds each unknown at most once, and the packer keeps that rule. ``OPEN_ROW`` compares entries, not tags, so a program that puts one unknown in two entries of a window can wait on a row that never closes, and the watchdog then stops it.
+
 Hazard rules
 ~~~~~~~~~~~~
 
 These rules give every legal program the reference model's sequential result. The packer only decides the speed.
 
-- **Destination list.** A row's unknown enters the list when its first beat issues and leaves it at the row's writeback, in order. At most two open rows and twelve closed rows can be listed, so the list never fills.
+- **Destination list.** A row's unknown enters the list when its first beat issues and leaves it at that row's own writeback, whatever its place in the list. Rows write back in the order of their last beats, so a row in the other slot can close first. At most two open rows and twelve closed rows can be listed, so the list never fills.
 - **Mark.** When a beat with ``dest`` issues, every entry of both windows whose tag equals the row's unknown, and every refill item in flight with that unknown, is made pending at the end of the cycle.
 - **Refill start.** A refill item is in flight from the cycle its bank read starts until the cycle it is written to its entry. In its first cycle it compares its unknown with the destination list, including a row that writes back in that cycle and a row marked in that cycle. A match makes it pending.
 - **Broadcast.** The writeback compares its unknown with every entry's tag and every item in flight. Each match takes the value and clears pending, and the bank word is written in the same cycle.
@@ -311,7 +313,8 @@ Each reset input is synchronized into each clock domain by ``trsv_sync``, and ev
 
 - ``rst_n`` alone resets the compute side. The register side keeps running. ``fl_ready``, ``rhs_ready``, ``bxi_ready``, ``sol_valid`` and ``bxo_valid`` are low while it lasts. A register access waits, without ``reg_ack``, until the compute side is out of reset, and is then served once.
 - ``reg_rst_n`` alone resets the register side. ``reg_ack`` stays low and no access is accepted while it lasts. The request toggle, address and write data keep their values, so an access already passed to the compute side is served exactly once. After the reset, no new access is accepted until the synchronized response equals the request toggle.
-- The compute side's last-seen and response toggles and its read-data register keep their values through ``rst_n`` alone. All four toggles clear only while both resets are asserted, which each side detects from the other reset's synchronized copy.
+- The compute side's last-seen and response toggles and its read-data register keep their values through ``rst_n`` alone. The request toggle and the compute side's toggles clear only while both resets are asserted, which each side detects from the other reset's synchronized copy. The two toggle synchronizers have no reset, so neither side's reset can make a finished access look new.
+- Each reset pulse, each gap between pulses and any overlap of the two resets must last at least three ``reg_clk`` cycles. A shorter overlap can clear one side only, which either replays the last access or starts one with a cleared address.
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
