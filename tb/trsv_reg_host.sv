@@ -20,6 +20,7 @@ module trsv_reg_host (
   logic        done = 1'b0;                 // last access acknowledged, not dropped by reg_rst_n
   logic [31:0] result = '0;                 // read data of the last access
   logic        pending = 1'b0;
+  logic        request_held;
   logic        request_write;
   logic [11:0] request_address;
   logic [31:0] request_data;
@@ -43,6 +44,7 @@ module trsv_reg_host (
 
   // Posts an access and returns at once. busy falls when it is done or aborted.
   function automatic void start(input logic write, input logic [11:0] address, input logic [31:0] data);
+    request_held = 1'b0;
     request_write = write;
     request_address = address;
     request_data = data;
@@ -50,12 +52,18 @@ module trsv_reg_host (
     pending = 1'b1;
   endfunction
 
+  // The same, but the request is raised even while reg_rst_n is low and is held through the reset.
+  function automatic void start_in_reset(input logic write, input logic [11:0] address, input logic [31:0] data);
+    start(write, address, data);
+    request_held = 1'b1;
+  endfunction
+
   // Every access runs in this one process, which keeps the simulator from copying the
   // handshake into each caller.
   initial begin
     forever begin
       wait (pending);
-      access(request_write, request_address, request_data);
+      access(request_write, request_address, request_data, request_held);
       pending = 1'b0;
       busy = 1'b0;
     end
@@ -63,8 +71,8 @@ module trsv_reg_host (
 
   // ONE ACCESS
   // The request is dropped at the first falling edge that sees reg_rst_n low, as a host in the
-  // same reset would do, and the access then counts as aborted.
-  task automatic access(input logic write, input logic [11:0] address, input logic [31:0] data);
+  // same reset would do, and the access then counts as aborted. A held request ignores the reset.
+  task automatic access(input logic write, input logic [11:0] address, input logic [31:0] data, input logic held);
     int waited;
 
     done = 1'b0;
@@ -72,7 +80,7 @@ module trsv_reg_host (
     @(negedge reg_clk);
 
     waited = 0;
-    while ((reg_ack || !reg_rst_n) && waited < ACK_LIMIT) begin
+    while ((reg_ack || (!reg_rst_n && !held)) && waited < ACK_LIMIT) begin
       @(negedge reg_clk);
       waited++;
     end
@@ -90,9 +98,11 @@ module trsv_reg_host (
     do begin
       @(negedge reg_clk);
       waited++;
-    end while (!reg_ack && reg_rst_n && waited < ACK_LIMIT);
+    end while (!reg_ack && (reg_rst_n || held) && waited < ACK_LIMIT);
 
-    if (reg_rst_n && !reg_ack) begin
+    if (!reg_rst_n && reg_ack) begin
+      fault($sformatf("reg_ack for %s of %03h while reg_rst_n is low", write ? "write" : "read", address));
+    end else if (reg_rst_n && !reg_ack) begin
       fault($sformatf("no reg_ack for %s of %03h after %0d cycles", write ? "write" : "read", address, ACK_LIMIT));
     end else if (reg_rst_n) begin
       done = 1'b1;

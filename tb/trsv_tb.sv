@@ -81,6 +81,7 @@ module trsv_tb;
   logic [31:0]  reg_wdata;
   logic         reg_ack;
   logic [31:0]  reg_rdata;
+  logic         test_mode;
   logic [15:0]  scan_out;
 
   trsv dut (
@@ -112,7 +113,7 @@ module trsv_tb;
     .reg_ack   (reg_ack),
     .reg_rdata (reg_rdata),
     .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .scan_in   (16'h0000),
     .scan_out  (scan_out)
   );
@@ -1078,8 +1079,13 @@ module trsv_tb;
 
   task automatic run_errors();
     string names [$];
+    string header_faults [8] = '{"window", "items", "zero", "long", "first", "stream", "count", "last"};
     for (int code = 1; code <= 7; code++) begin
       names.push_back($sformatf("error_%0d", code));
+      names.push_back("good_small");
+    end
+    foreach (header_faults[i]) begin
+      names.push_back({"error_6_", header_faults[i]});
       names.push_back("good_small");
     end
     run_list(names);
@@ -1262,6 +1268,22 @@ module trsv_tb;
       fail($sformatf("LOAD reads %08h after a write across reg_rst_n and five factor words, expected 00000105, or 00000205 for a write never accepted", data));
     end
 
+    // REQUEST RAISED IN THE RESET
+    // The request rises two cycles into reg_rst_n and is held. Factor words sent late in the reset
+    // move the pointer, so a write accepted during the reset would read back five words on.
+    current_case = "request during reg_rst_n";
+    assert_register_reset();
+    repeat (2) @(negedge reg_clk);
+    host.start_in_reset(1'b1, ADDR_LOAD, 32'h0000_0300);
+    repeat (14) @(negedge reg_clk);
+    if (!host.busy || reg_ack) begin
+      fail("write raised during reg_rst_n acknowledged in the reset");
+    end
+    send(PORT_FL, SOURCE_SCRATCH, 0, 5);
+    release_register_reset(2);
+    finish_launched("LOAD write raised during reg_rst_n");
+    reg_expect(ADDR_LOAD, 32'h0000_0300, "LOAD after a write raised during reg_rst_n and five factor words in the reset");
+
     run_case("good_small", 1'b0, measured);
   endtask
 
@@ -1429,6 +1451,37 @@ module trsv_tb;
 
     // AUTO_START WRITTEN DURING THE SOLVE
     run_case("good_small", 1'b0, measured);
+
+    // TEST MODE
+    // test_mode holds the memory enables off, so factor-load, rhs and exchange-in words taken while it
+    // is high must change nothing, and the next solve gives good_small's result again. The resets stay
+    // high, because test_mode passes the reset pins straight through.
+    current_case = "test_mode";
+    set_auto_start(1'b0);
+    send(PORT_RHS, SOURCE_RHS, 0, RHS_BEATS);
+    scratch_words.delete();
+    repeat (value_count > RHS_BEATS ? value_count : RHS_BEATS) begin
+      scratch_words.push_back(random_wide());
+    end
+    @(negedge clk);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    load_region(0, SOURCE_SCRATCH, 0, value_count);
+    load_region(1, SOURCE_SCRATCH, 0, index_count);
+    load_region(2, SOURCE_SCRATCH, 0, stream_count);
+    send(PORT_RHS, SOURCE_SCRATCH, 0, RHS_BEATS);
+    send(PORT_BXI, SOURCE_SCRATCH, 0, 8);
+    wait_cycles(4);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    expect_outputs(SOLUTION_BEATS, exchange_count);
+    reg_write(ADDR_CTRL, CTRL_START);
+    guard_from = cycle - 1;
+    guard_active = 1'b1;
+    solves++;
+    check_outputs();
+    reg_expect(ADDR_STATUS, STATUS_DONE, "STATUS after the solve that follows test_mode");
+    reg_expect(ADDR_SOLVE_COUNT, 32'(solves), "SOLVE_COUNT after test_mode");
   endtask
 
   // MAIN
@@ -1443,6 +1496,7 @@ module trsv_tb;
     bxi_data = '0;
     sol_ready = 1'b0;
     bxo_ready = 1'b0;
+    test_mode = 1'b0;
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "";
     end
@@ -1469,7 +1523,8 @@ module trsv_tb;
       "workload":       run_workload();
       "chains":         run_chains();
       "refill16":       run_refill16();
-      "hazards":        run_list('{"hazard_inflight", "hazard_adjacent", "hazard_broadcast", "hazard_late_refill"});
+      "hazards":        run_list('{"hazard_inflight", "hazard_adjacent", "hazard_broadcast", "hazard_late_refill",
+                                          "hazard_prefetch"});
       "random":         run_list('{"random_1", "random_2", "random_3", "random_4", "random_5", "random_6"});
       "errors":         run_errors();
       "fp":             run_list('{"fp_corners"});
