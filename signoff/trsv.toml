@@ -5,7 +5,7 @@ patience = 3
 [files]
 synth = "build/synth/trsv.v"
 def = "build/final/trsv.def"
-gds = "build/final/trsv.gds"
+gds = "build/views/trsv.gds"
 
 # MODES
 [[mode]]
@@ -60,7 +60,7 @@ reason = "read data written with the response toggle and held until the next req
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted and stitched after the floorplan"

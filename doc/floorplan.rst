@@ -1,0 +1,182 @@
+Caloocan-TRSV floorplan
+=======================
+
+The floorplan follows the data flow of the solve. Factor values rise from the south row of SRAMs into the
+lanes above them, the register file sits at the centre between the lanes, and the vector banks that refill
+it sit on the north edge. Every macro faces its pin edge into a channel that holds its read register.
+
+Outline
+-------
+
+The core is a 3:2 rectangle at 62% starting utilization, counting the macros and the synthesized cells with
+every flop at the size of its scan twin. The die adds a margin of 1.08 um at the top and bottom and 1.62 um
+at the sides, so it is 3:2 as well. The margin keeps the ends of the supply straps away from the pins on
+the die edge, where the router found end-of-line faults without it.
+
+A row is 0.27 um and a site 0.054 um, so a 3:2 core has exactly 7.5 sites per row and an even row count.
+The floorplan stage derives the rows from the netlist:
+
+.. math::
+
+   A_{core} = \frac{A_{cells} + A_{macros}}{0.62}, \qquad
+   rows = 2 \left\lceil \frac{\sqrt{A_{core} / 1.5}}{2 \times 0.27} \right\rceil, \qquad
+   sites = 7.5 \times rows
+
+The macros take 15,871 um2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - 11,236
+   * - ``fakeram_256x64``
+     - 4
+     - 16.72 x 42.0
+     - 2,809
+   * - ``fakeram7_256x32``
+     - 2
+     - 8.36 x 42.0
+     - 702
+   * - ``fakeregfile_128x64``
+     - 4
+     - 8.36 x 33.6
+     - 1,124
+
+The plan estimated 11,600 um2 of cells, which would give 638 rows. The synthesized netlist has 8,840 um2
+of cells with scan flops, so the core is 39,893 um2: 604 rows of 4,530 sites, a core of 244.62 x 163.08 um
+and a die of 247.86 x 165.24 um. At RTL freeze the row count is fixed in the flow settings (``CORE_ROWS``
+in ``flow/flow.mk``), so that later netlists keep the outline.
+
+Macros
+------
+
+All macros are R0 or MY. Their pins lie in a column 0.024 um wide on the west edge in R0, all on M4, and a
+rotation would turn them across the routing direction of M4. Every macro keeps a halo of 2 um free of rows
+and cells.
+
+Each macro is moved east until its pin column stands halfway between two M5 tracks, and its pins sit on
+M4 tracks. The router then drops the via to every pin just outside the macro, clear of the M4 supply
+stripes that start 0.048 um inside it. With the column on a track, or a few nanometres off one, the vias
+landed on the pins, and the vector banks, whose pins are 0.144 um apart, were left with hundreds of
+spacing faults. Macros that stand side by side keep at least 0.1 um apart, because the move can leave a
+sliver between their obstructions.
+
+- South row, flush with the south edge. The value memories stand in facing pairs (M0 and M1, M2 and M3,
+  M4 and M5, M6 and M7), the left one mirrored, with a channel of 10 um between their pin edges. M0 to M3
+  fill the west end under lanes 0 to 3 and M4 to M7 the east end under lanes 4 to 7. A pair is
+  2 x 16.72 + 10 = 43.44 um wide.
+- The four index memories stand two high at the centre of the south row, under the register file, as one
+  facing pair of columns with one channel between them. The upper two stand 0.48 um above the lower two,
+  because a pin at the foot of an upper memory was too close to the M4 obstruction of the one below.
+- The south row takes 5 x 43.44 = 217.2 um of the core width, which leaves a gap of about 13.7 um on
+  either side of the index block for the sequencer side of the memories. Its rows get taps at both ends,
+  as the channel rows do.
+- North row, flush with the north edge. The vector banks have 274 pins on a 33.6 um edge, twice the pin
+  density of a value memory, so a facing pair would put 548 pins into one 10 um channel. They stand back
+  to back in two pairs, each bank with a channel of 10 um of its own, centred above the register file.
+- The block-stream memories form one facing pair 20 um east of the banks.
+
+Pins
+----
+
+Signal pins are on M4 on the west and east edges and on M5 on the north and south edges. M5 runs over the
+macros, so a pin above a macro is reachable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Edge
+     - Span
+   * - Factor load
+     - ``fl_*``
+     - west
+     - lower half above the south row
+   * - Right-hand side
+     - ``rhs_*``
+     - west
+     - upper half
+   * - Solution
+     - ``sol_*``
+     - east
+     - above the south row
+   * - Boundary exchange
+     - ``bxi_*``, ``bxo_*``
+     - north
+     - west of the banks
+   * - Register port
+     - ``reg_req``, ``reg_we``, ``reg_addr``, ``reg_wdata``, ``reg_ack``, ``reg_rdata``
+     - south
+     - gap west of the index block
+   * - Clocks and resets
+     - ``clk``, ``reg_clk``, ``rst_n``, ``reg_rst_n``
+     - south
+     - over the index block
+   * - Test
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - south
+     - gap east of the index block
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width (um)
+     - Pitch (um)
+   * - M1, M2
+     - rails on the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps, and the join to the macros' M4 supply stripes
+     - 0.12
+     - 5.4
+   * - M6
+     - straps
+     - 0.288
+     - 5.4
+   * - M7
+     - straps
+     - 0.544
+     - 10.8
+   * - M8, M9
+     - mesh for power only, with the block's supply pins on M9
+     - 1.6
+     - 21.6
+
+The vias between M6 and M7 and between M7 and M8 are set 0.078 um apart and those between M8 and M9
+0.114 um, because pdngen's own cut pitch breaks the deck's via spacing there. Signals and clocks route on
+M2 to M7 only.
+
+Scan chains
+-----------
+
+The flow swaps every flop for its scan twin after the floorplan and stitches 16 chains after a first
+global placement: 15 on ``clk`` and one on ``reg_clk``. The ``clk`` flops are cut into 15 strips of equal
+count from west to east. A chain runs north along the west half of its strip and back south along the east
+half, so that both ends lie near the scan pins. A synchronizer's first stage is always followed by its
+second stage, so no chain ends on it. The stitch stage writes ``scan_chains.txt`` for integration, with
+each chain's clock, ports, length, order and inversion. Every scan flop gives only QN, so a chain of odd
+length delivers its bits inverted.
+
+Checks
+------
+
+``make check-floorplan`` holds the placed DEF to this document: the 3:2 outline, the starting utilization
+within 2 points of 62%, macro count, orientation, channels, rows and keep-outs, the pin edge of every port,
+the 16 chains with their clocks, balance and description, and signal pins and wires on M7 and below. It
+also holds SLVT cells to 35% of the cells and hold buffers to 7% of the cell area, two targets that
+sign-off does not measure, so ``make check-final`` runs it on the final DEF as well.
+``make check-floorplan-bad`` runs it on ``tests/cases/floorplan_macro_r90.def``, in which one value memory
+is turned R90, and passes only if the check fails on the orientation.

@@ -1,0 +1,181 @@
+# SETTINGS
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_VT ?= L R SL
+CORE_UTILIZATION ?= 62
+CORE_ROWS ?= 0
+PLACE_DENSITY ?= 0.65
+SIGNAL_LAYERS ?= M2-M7
+CLOCK_LAYERS ?= M4-M7
+SETUP_MARGIN ?= 0
+HOLD_MARGIN ?= 5
+SDC_FILE ?= constraints/trsv_func.sdc
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+NETLIST ?= build/synth/trsv.v
+
+export PLATFORM_DIR FLOW_VT MACROS SDC_FILE RTL_FILES CORE_UTILIZATION CORE_ROWS PLACE_DENSITY NETLIST
+export SIGNAL_LAYERS CLOCK_LAYERS CTS_OPTIONS SETUP_MARGIN HOLD_MARGIN
+
+# Each stage keeps a sum of its inputs' contents and settings in inputs.sum, rewritten only when that
+# changes, so a stage runs again only when an input's content does.
+define input_sum
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(strip $(2))'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# A stage reads the slow corner, or the corners that its third argument names.
+define run_stage
+	@echo "$(1): running"
+	@STAGE_DIR=build/$(1) STAGE_IN=$(2) CORNERS="$(3)" $(PNR) flow/$(1).tcl > build/$(1)/log.txt 2>&1 \
+	    || { tail -n 30 build/$(1)/log.txt; echo "$(1): failed, see build/$(1)/log.txt"; exit 1; }
+endef
+
+.PHONY: synth floorplan scan stitch place cts route final views picture check-floorplan check-final check-floorplan-bad FORCE
+
+FORCE:
+
+# SYNTHESIS
+synth: build/synth/trsv.v
+
+build/synth/inputs.sum: FORCE
+	$(call input_sum,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(SYNTH_VT) $(MACROS))
+
+build/synth/trsv.v: build/synth/inputs.sum
+	@echo "synth: running"
+	@SYNTH_DIR=build/synth $(SYNTH) > build/synth/log.txt 2>&1 \
+	    || { tail -n 30 build/synth/log.txt; echo "synth: failed, see build/synth/log.txt"; exit 1; }
+	@python3 flow/cell_count.py build/synth/trsv.v > build/synth/cell_count.txt
+	@cat build/synth/cell_count.txt
+
+# FLOORPLAN
+floorplan: build/floorplan/trsv.odb
+
+build/floorplan/inputs.sum: $(NETLIST) FORCE
+	$(call input_sum,$(NETLIST) $(SDC_FILE) flow/load.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl,\
+	    $(FLOW_VT) $(CORE_UTILIZATION) $(CORE_ROWS))
+
+build/floorplan/trsv.odb: build/floorplan/inputs.sum
+	$(call run_stage,floorplan,)
+
+# SCAN SWAP
+scan: build/scan/trsv.odb
+
+build/scan/inputs.sum: build/floorplan/trsv.odb FORCE
+	$(call input_sum,build/floorplan/trsv.odb $(SDC_FILE) flow/load.tcl flow/scan.tcl,$(FLOW_VT))
+
+build/scan/trsv.odb: build/scan/inputs.sum
+	$(call run_stage,scan,build/floorplan/trsv.odb)
+
+# FIRST PLACEMENT AND SCAN STITCH
+stitch: build/stitch/trsv.odb
+
+build/stitch/inputs.sum: build/scan/trsv.odb FORCE
+	$(call input_sum,build/scan/trsv.odb $(SDC_FILE) flow/load.tcl flow/stitch.tcl,$(FLOW_VT) $(PLACE_DENSITY))
+
+build/stitch/trsv.odb: build/stitch/inputs.sum
+	$(call run_stage,stitch,build/scan/trsv.odb)
+
+# PLACEMENT
+place: build/place/trsv.odb
+
+build/place/inputs.sum: build/stitch/trsv.odb FORCE
+	$(call input_sum,build/stitch/trsv.odb $(SDC_FILE) flow/load.tcl flow/place.tcl,$(FLOW_VT) $(PLACE_DENSITY))
+
+build/place/trsv.odb: build/place/inputs.sum
+	$(call run_stage,place,build/stitch/trsv.odb)
+
+# CLOCK TREE
+cts: build/cts/trsv.odb
+
+build/cts/inputs.sum: build/place/trsv.odb FORCE
+	$(call input_sum,build/place/trsv.odb $(SDC_FILE) flow/load.tcl flow/cts.tcl,\
+	    $(FLOW_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(CTS_OPTIONS) $(SETUP_MARGIN) $(HOLD_MARGIN))
+
+build/cts/trsv.odb: build/cts/inputs.sum
+	$(call run_stage,cts,build/place/trsv.odb,slow fast)
+
+# ROUTING
+route: build/route/trsv.odb
+
+build/route/inputs.sum: build/cts/trsv.odb FORCE
+	$(call input_sum,build/cts/trsv.odb $(SDC_FILE) flow/load.tcl flow/route.tcl,\
+	    $(FLOW_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN))
+
+build/route/trsv.odb: build/route/inputs.sum
+	$(call run_stage,route,build/cts/trsv.odb,slow fast)
+
+# FILL, FINAL VIEWS AND PARASITICS
+final: build/final/trsv.odb
+
+build/final/inputs.sum: build/route/trsv.odb FORCE
+	$(call input_sum,build/route/trsv.odb $(SDC_FILE) flow/load.tcl flow/final.tcl,$(FLOW_VT))
+
+build/final/trsv.odb: build/final/inputs.sum
+	$(call run_stage,final,build/route/trsv.odb,slow fast)
+
+# HAND-OFF VIEWS
+# LEF abstract, Liberty at SS and FF, netlist, parasitics, constraints, scan chains and GDS.
+VIEWS = build/views/trsv.lef build/views/trsv_slow.lib build/views/trsv_fast.lib build/views/trsv.v \
+        build/views/trsv.spef build/views/trsv.sdc build/views/scan_chains.txt build/views/trsv.gds
+
+views: $(VIEWS)
+
+build/final/trsv.v build/final/trsv.spef: build/final/trsv.odb
+
+build/views/inputs.sum: build/final/trsv.odb FORCE
+	$(call input_sum,build/final/trsv.odb build/final/trsv.spef $(SDC_FILE) flow/load.tcl flow/views.tcl,\
+	    $(FLOW_VT) $(MACROS))
+
+build/views/trsv_view.sdc: build/views/inputs.sum
+	grep -v set_driving_cell $(SDC_FILE) > $@
+
+build/views/trsv.lef build/views/trsv.sdc: build/views/trsv_slow.lib
+
+build/views/trsv_%.lib: build/views/inputs.sum build/views/trsv_view.sdc
+	@echo "views: $* corner"
+	@STAGE_DIR=build/views STAGE_IN=build/final/trsv.odb CORNERS=$* VIEW_SDC=build/views/trsv_view.sdc \
+	    VIEW_SPEF=build/final/trsv.spef $(PNR) flow/views.tcl > build/views/log_$*.txt 2>&1 \
+	    || { tail -n 30 build/views/log_$*.txt; exit 1; }
+
+build/views/trsv.v build/views/trsv.spef: build/views/%: build/views/inputs.sum
+	cp build/final/$* $@
+
+build/views/scan_chains.txt: build/views/inputs.sum
+	cp build/stitch/scan_chains.txt $@
+
+# The layer map and cell LEFs come from the platform; the macros have no GDS and stay empty.
+build/views/trsv.gds: build/views/inputs.sum
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output build/final/trsv.lyt --reference-dir build/final \
+	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	    $(foreach tag,$(FLOW_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=trsv -rd in_def=build/final/trsv.def \
+	    -rd in_files="$(foreach tag,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)" \
+	    -rd seal_file= -rd layer_map= -rd tech_file=build/final/trsv.lyt -rd out_file=$@ \
+	    -r $(FLOW_HOME)/util/def2stream.py > build/views/gds_log.txt 2>&1 || { tail -n 20 build/views/gds_log.txt; exit 1; }
+
+# PICTURE
+picture: build/views/trsv.png
+
+build/views/trsv.png: build/views/inputs.sum
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/final/trsv.def PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" PICTURE_PNG=$@ \
+	    openroad -no_splash -exit flow/picture.tcl > build/views/picture_log.txt 2>&1
+
+# FLOORPLAN AND SCAN CHECK
+check-floorplan: build/place/trsv.odb
+	CHECK_DEF=build/place/trsv.def SCAN_CHAINS=build/stitch/scan_chains.txt \
+	    openroad -no_splash -exit flow/check_floorplan.tcl
+
+check-final: build/final/trsv.odb
+	CHECK_DEF=build/final/trsv.def SCAN_CHAINS=build/stitch/scan_chains.txt \
+	    openroad -no_splash -exit flow/check_floorplan.tcl
+
+# A macro turned R90 must fail the check.
+check-floorplan-bad:
+	@mkdir -p build/flow
+	@! CHECK_DEF=tests/cases/floorplan_macro_r90.def SCAN_CHAINS=/dev/null \
+	    openroad -no_splash -exit flow/check_floorplan.tcl > build/flow/check_bad.txt 2>&1
+	@grep -q "macro orientation R0 or MY: FAIL" build/flow/check_bad.txt
+	@echo "check-floorplan-bad: the check failed on a macro turned R90, as it must"

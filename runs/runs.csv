@@ -1,0 +1,12 @@
+run,date,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+r01,2026-12-21,synth,-35,,,,,24300,62337
+r02,2026-12-21,synth,1,,,,,24482,65282
+r03,2026-12-21,place,-267.2,-118621.7,10.6,,,26133,62013
+r04,2026-12-21,cts,-90.0,-61382.2,0.9,,,26092,57487
+r05,2026-12-21,cts,5.4,0.0,5.1,,,25773,55521
+r06,2026-12-21,route,,,,,612,,
+r07,2026-12-21,route,,,,,1501,,
+r08,2026-12-21,route,,,,,8,,
+r09,2026-12-21,final,10.1,0.0,5.9,0,0,25971,67109
+r10,2026-12-21,final,13.1,0.0,1.0,0,0,26006,67363
+r11,2026-12-21,final,13.1,0.0,1.0,0,0,26006,67363
