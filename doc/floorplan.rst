@@ -50,8 +50,24 @@ The macros take 15,871 um2:
 
 The plan estimated 11,600 um2 of cells, which would give 638 rows. The synthesized netlist has 8,840 um2
 of cells with scan flops, so the core is 39,893 um2: 604 rows of 4,530 sites, a core of 244.62 x 163.08 um
-and a die of 247.86 x 165.24 um. At RTL freeze the row count is fixed in the flow settings (``CORE_ROWS``
-in ``flow/flow.mk``), so that later netlists keep the outline.
+and a die of 247.86 x 165.24 um. The RTL was frozen at that netlist, and the row count is now fixed in the flow settings (``CORE_ROWS =
+604`` in ``flow/flow.mk``), so that later netlists keep the outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - Core
+     - 244.62
+     - 163.08
+     - 39,893
+   * - Die
+     - 247.86
+     - 165.24
+     - 40,956
 
 Macros
 ------
