@@ -15,3 +15,10 @@ SIMULATOR ?= poppy sim
 simulate = $(SIMULATOR) --top $(1) $(2)
 VERILATOR ?= verilator
 lint_simulate = $(SIMULATOR) --lint-only --top $(1) $(2)
+
+# NETLIST SIMULATION
+# The cells run without their specify blocks, so a netlist starts from X at zero delay. The thread cap lets
+# these runs share the machine with the flow.
+SIM_THREADS ?= 4
+simulate_capped = $(SIMULATOR) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) $(2)
+simulate_netlist = $(call simulate_capped,$(1),-nospecify $(2))
