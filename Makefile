@@ -7,3 +7,5 @@ include tb/bench.mk
 include tests/unit/fp.mk
 include tests/unit/periphery.mk
 include model/murphi/murphi.mk
+include tb/scan/scan.mk
+include tb/xprop/xprop.mk

@@ -461,16 +461,6 @@ module trsv_tb;
     end
   end
 
-  // scan_out is tied low until the flow stitches the chains.
-  bit scan_reported = 1'b0;
-
-  always @(posedge clk) begin
-    if (rst_n && scan_out !== 16'h0000 && !scan_reported) begin
-      fail($sformatf("scan_out %04h in functional mode", scan_out));
-      scan_reported = 1'b1;
-    end
-  end
-
   // A register access must wait through rst_n without an acknowledge.
   always @(posedge reg_clk) begin
     if (!rst_n && reg_rst_n && reg_ack) begin

@@ -1,0 +1,46 @@
+SCAN_BUILD := build/scan_sim
+SCAN_NETLIST ?= build/final/trsv.v
+SCAN_CHAINS ?= build/views/scan_chains.txt
+SCAN_BAD_CHAIN ?= 7
+SCAN_KIT_CELLS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
+SCAN_CELLS := $(addprefix $(SCAN_BUILD)/cells/asap7_,L.v R.v SL.v)
+SCAN_MODELS := tb/models/fakeregfile_128x64.sv $(addprefix -v ,$(BENCH_KIT) $(SCAN_CELLS))
+
+# Writes the chain words from description $(1) into folder $(2) and shifts every chain of the netlist.
+scan_run = mkdir -p $(2) \
+  && tclsh tb/scan/chain_params.tcl $(1) $(2)/chains.hex \
+  && $(call simulate_netlist,trsv_scan_tb,tb/scan/trsv_scan_tb.sv $(SCAN_NETLIST) $(SCAN_MODELS) \
+       +chains=$(2)/chains.hex) > $(2)/run.log 2>&1
+
+.PHONY: scan-sim scan-sim-bad
+
+# CELL MODELS
+# The kit has models of the RVT cells only. The LVT and SLVT copies rename them, as their logic is the same.
+$(SCAN_CELLS): $(SCAN_BUILD)/cells/asap7_%.v: $(SCAN_KIT_CELLS)
+	mkdir -p $(@D)
+	cat $(SCAN_KIT_CELLS) | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' > $@
+	grep -q '^module SDFHx1_ASAP7_75t_$* ' $@
+
+# SHIFT
+scan-sim: $(SCAN_CELLS) $(BENCH_KIT)
+	test -s $(SCAN_NETLIST)
+	test -s $(SCAN_CHAINS)
+	$(call scan_run,$(SCAN_CHAINS),$(SCAN_BUILD)/good) || { tail -n 20 $(SCAN_BUILD)/good/run.log; exit 1; }
+	grep '^chain ' $(SCAN_BUILD)/good/run.log
+	$(call bench_check,$(SCAN_BUILD)/good/run.log,scan-sim)
+
+# BAD INPUT
+# A chain that loses its first flop, with the length and inversion that follow, must fail the shift. A length
+# changed alone must be refused before the run.
+scan-sim-bad: $(SCAN_CELLS) $(BENCH_KIT)
+	test -s $(SCAN_CHAINS)
+	rm -rf $(SCAN_BUILD)/bad $(SCAN_BUILD)/bad_length
+	mkdir -p $(SCAN_BUILD)/bad $(SCAN_BUILD)/bad_length
+	awk -v chain=$(SCAN_BAD_CHAIN) -v drop=1 -f tb/scan/shorten_chain.awk $(SCAN_CHAINS) > $(SCAN_BUILD)/bad/scan_chains.txt
+	! cmp -s $(SCAN_CHAINS) $(SCAN_BUILD)/bad/scan_chains.txt
+	$(call scan_run,$(SCAN_BUILD)/bad/scan_chains.txt,$(SCAN_BUILD)/bad) || true
+	grep '^chain $(SCAN_BAD_CHAIN) ' $(SCAN_BUILD)/bad/run.log
+	grep 'BENCH FAIL' $(SCAN_BUILD)/bad/run.log
+	! grep -q 'BENCH PASS' $(SCAN_BUILD)/bad/run.log
+	awk -v chain=$(SCAN_BAD_CHAIN) -v drop=0 -f tb/scan/shorten_chain.awk $(SCAN_CHAINS) > $(SCAN_BUILD)/bad_length/scan_chains.txt
+	! tclsh tb/scan/chain_params.tcl $(SCAN_BUILD)/bad_length/scan_chains.txt $(SCAN_BUILD)/bad_length/chains.hex
