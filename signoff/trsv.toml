@@ -38,12 +38,6 @@ modes = ["func"]
 reason = "reset pins, each synchronized by two flops in both clock domains"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n"]
-modes = ["shift"]
-reason = "test_mode passes the reset pins straight to the flops so that scan controls them"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_regport.request_toggle", "u_csr.response_toggle"]
 reason = "register-port handshake toggles, each into a two-flop synchronizer"
@@ -68,3 +62,19 @@ reason = "scan flops and chains are inserted and stitched after the floorplan"
 # POWER
 [power]
 workload = "test=workload"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["bxo_data[42]", "bxo_data[43]", "bxo_data[44]", "bxo_data[45]", "bxo_data[46]", "bxo_data[47]", "bxo_data[48]", "bxo_data[49]", "bxo_data[50]", "bxo_data[51]", "bxo_data[52]", "bxo_data[53]", "bxo_data[54]", "bxo_data[55]", "bxo_data[56]", "bxo_data[57]", "bxo_data[58]", "bxo_data[59]", "bxo_data[60]", "bxo_data[61]", "bxo_data[62]", "bxo_data[63]"]
+reason = "exchange-out bits 63:42 are zero by the interface's format"
+
+[[allow]]
+what = "unread_input"
+names = ["bxi_data[42]", "bxi_data[43]", "bxi_data[44]", "bxi_data[45]", "bxi_data[46]", "bxi_data[47]", "bxi_data[48]", "bxi_data[49]", "bxi_data[50]", "bxi_data[51]", "bxi_data[52]", "bxi_data[53]", "bxi_data[54]", "bxi_data[55]", "bxi_data[56]", "bxi_data[57]", "bxi_data[58]", "bxi_data[59]", "bxi_data[60]", "bxi_data[61]", "bxi_data[62]", "bxi_data[63]"]
+reason = "exchange-in bits 63:42 are ignored by the interface's format"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[11]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a bit at these write-data positions (LOAD uses 10:0 and 13:12)"
