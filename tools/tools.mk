@@ -10,6 +10,9 @@ SYNTH = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT="$(SYNTH_VT)" MACROS="$(MACROS)" T
 PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 # The router's tree builder spends skew on timing unless this bounds it (ps).
 CTS_OPTIONS = -max_skew 30
+# The ECO's hold repair pads only the ends under its margin. By default laypnr also pads ends that meet
+# the margin narrowly, which took 2,293 buffers on the routed block where 377 served.
+ECO_HOLD_OPTIONS = -hold_missed_only
 
 SIMULATOR ?= poppy sim
 simulate = $(SIMULATOR) --top $(1) $(2)
@@ -22,3 +25,26 @@ lint_simulate = $(SIMULATOR) --lint-only --top $(1) $(2)
 SIM_THREADS ?= 4
 simulate_capped = $(SIMULATOR) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) --top $(1) $(2)
 simulate_netlist = $(call simulate_capped,$(1),-nospecify $(2))
+
+# EQUIVALENCE
+EQCHECK ?= eqcheck
+EQUIV_NETLIST ?= build/$(ROUTED_STAGE)/trsv.v
+EQUIV_HINTS ?= build/synth/stages
+EQUIV_BUDGET_S ?= 900
+EQUIV_BAD_BUDGET_S ?= 900
+LIBERTY_GROUPS = SEQ:220123.lib INVBUF:220122.lib.gz SIMPLE:211120.lib.gz AO:211120.lib.gz OA:211120.lib.gz
+EQUIV_LIBERTY = $(foreach tag,$(FLOW_VT),$(foreach group,$(LIBERTY_GROUPS),\
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(word 1,$(subst :, ,$(group)))_$(tag)VT_SS_nldm_$(word 2,$(subst :, ,$(group)))))\
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+
+# TOOL CHECK
+TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(firstword $(SIMULATOR)) $(EQCHECK)
+
+.PHONY: check-tools
+
+check-tools:
+	@for command in $(TOOL_COMMANDS); do \
+	    command -v $$command > /dev/null || { echo "check-tools: $$command is not on PATH"; exit 1; }; \
+	    echo "check-tools: $$($$command --version 2>&1 | head -n 1)"; \
+	done

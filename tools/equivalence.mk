@@ -1,0 +1,40 @@
+.PHONY: eqcheck eqcheck-bad equivalence equivalence-bad
+
+# The job runs in the real folder behind build, because eqcheck refuses a path through a symbolic link,
+# and it reads every input from the folder below, because it refuses inputs in its own folder.
+define equivalence_job
+	@echo "eqcheck $(1): running"
+	@set -e; \
+	dir=$$(readlink -f build)/eqcheck/$(1); \
+	rm -rf $$dir; \
+	mkdir -p $$dir/in; \
+	$(GATESYN) ref --top trsv $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) --remove-port scan_out \
+	    --findings $$dir/in/findings.txt -o $$dir/in/ref.v $(RTL_FILES) > $$dir/ref_log.txt 2>&1 \
+	    || { tail -n 20 $$dir/ref_log.txt; exit 1; }; \
+	python3 tools/netlist_copy.py $(EQUIV_NETLIST) $$dir/in/net.v --remove-output scan_out $(2); \
+	cp -r $(EQUIV_HINTS) $$dir/in/stages; \
+	sed -e "s|@LIBERTY@|$$(echo $(EQUIV_LIBERTY) | sed 's/ /, /g')|" -e 's|@THREADS@|$(THREADS)|' \
+	    -e 's|@BUDGET@|$(3)|' tools/eqcheck_job.yaml > $$dir/job.yaml; \
+	start=$$(date +%s); \
+	status=0; \
+	(cd $$dir && $(EQCHECK) --config job.yaml > run.txt 2>&1) || status=$$?; \
+	echo "$$status $$(($$(date +%s) - start))" > $$dir/exit.txt; \
+	grep "Verdict:" $$dir/run.txt | cut -c 1-400 || tail -n 5 $$dir/run.txt; \
+	echo "eqcheck $(1): exit $$status after $$(cut -d' ' -f2 $$dir/exit.txt) s, see $$dir/run.txt"
+endef
+
+# RTL AGAINST THE LAST NETLIST
+eqcheck: build/$(ROUTED_STAGE)/trsv.odb
+	$(call equivalence_job,final,,$(EQUIV_BUDGET_S))
+	@test "$$(cut -d' ' -f1 build/eqcheck/final/exit.txt)" = 0
+
+# An AND2 in front of an exchange output register becomes an OR2, and the job must not pass. Exit 1 is a
+# difference shown, and 2 is no answer within the budget, which does not pass either.
+eqcheck-bad: build/$(ROUTED_STAGE)/trsv.odb
+	$(call equivalence_job,bad,--swap-before u_vector_io.bxo_word,$(EQUIV_BAD_BUDGET_S))
+	@case "$$(cut -d' ' -f1 build/eqcheck/bad/exit.txt)" in 1|2) echo "eqcheck-bad: the job did not pass, as it must";; \
+	    *) echo "eqcheck-bad: expected exit 1 or 2"; exit 1;; esac
+
+# Names for the rest of the project
+equivalence: eqcheck
+equivalence-bad: eqcheck-bad
