@@ -9,12 +9,14 @@ SIGNAL_LAYERS ?= M2-M7
 CLOCK_LAYERS ?= M4-M7
 SETUP_MARGIN ?= 0
 HOLD_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 12
 SDC_FILE ?= constraints/trsv_func.sdc
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 NETLIST ?= build/synth/trsv.v
+LAST_STAGE ?= eco
 
 export PLATFORM_DIR FLOW_VT MACROS SDC_FILE RTL_FILES CORE_UTILIZATION CORE_ROWS PLACE_DENSITY NETLIST
-export SIGNAL_LAYERS CLOCK_LAYERS CTS_OPTIONS SETUP_MARGIN HOLD_MARGIN
+export SIGNAL_LAYERS CLOCK_LAYERS CTS_OPTIONS SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_HOLD_OPTIONS
 
 # Each stage keeps a sum of its inputs' contents and settings in inputs.sum, rewritten only when that
 # changes, so a stage runs again only when an input's content does.
@@ -31,7 +33,7 @@ define run_stage
 	    || { tail -n 30 build/$(1)/log.txt; echo "$(1): failed, see build/$(1)/log.txt"; exit 1; }
 endef
 
-.PHONY: synth floorplan scan stitch place cts route final views picture check-floorplan check-final check-floorplan-bad FORCE
+.PHONY: synth floorplan scan stitch place cts route final eco views picture check-floorplan check-final check-floorplan-bad FORCE
 
 FORCE:
 
@@ -114,6 +116,20 @@ build/final/inputs.sum: build/route/trsv.odb FORCE
 build/final/trsv.odb: build/final/inputs.sum
 	$(call run_stage,final,build/route/trsv.odb,slow fast)
 
+build/final/trsv.v build/final/trsv.spef: build/final/trsv.odb
+
+# HOLD ECO ON THE ROUTED DATABASE
+eco: build/eco/trsv.odb
+
+build/eco/inputs.sum: build/final/trsv.odb FORCE
+	$(call input_sum,build/final/trsv.odb build/final/trsv.spef $(SDC_FILE) flow/load.tcl flow/eco.tcl,\
+	    $(FLOW_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS))
+
+build/eco/trsv.odb: build/eco/inputs.sum
+	$(call run_stage,eco,build/final/trsv.odb,slow fast)
+
+build/eco/trsv.v build/eco/trsv.spef: build/eco/trsv.odb
+
 # HAND-OFF VIEWS
 # LEF abstract, Liberty at SS and FF, netlist, parasitics, constraints, scan chains and GDS.
 VIEWS = build/views/trsv.lef build/views/trsv_slow.lib build/views/trsv_fast.lib build/views/trsv.v \
@@ -121,10 +137,8 @@ VIEWS = build/views/trsv.lef build/views/trsv_slow.lib build/views/trsv_fast.lib
 
 views: $(VIEWS)
 
-build/final/trsv.v build/final/trsv.spef: build/final/trsv.odb
-
-build/views/inputs.sum: build/final/trsv.odb FORCE
-	$(call input_sum,build/final/trsv.odb build/final/trsv.spef $(SDC_FILE) flow/load.tcl flow/views.tcl,\
+build/views/inputs.sum: build/$(LAST_STAGE)/trsv.odb FORCE
+	$(call input_sum,build/$(LAST_STAGE)/trsv.odb build/$(LAST_STAGE)/trsv.spef $(SDC_FILE) flow/load.tcl flow/views.tcl,\
 	    $(FLOW_VT) $(MACROS))
 
 build/views/trsv_view.sdc: build/views/inputs.sum
@@ -134,12 +148,12 @@ build/views/trsv.lef build/views/trsv.sdc: build/views/trsv_slow.lib
 
 build/views/trsv_%.lib: build/views/inputs.sum build/views/trsv_view.sdc
 	@echo "views: $* corner"
-	@STAGE_DIR=build/views STAGE_IN=build/final/trsv.odb CORNERS=$* VIEW_SDC=build/views/trsv_view.sdc \
-	    VIEW_SPEF=build/final/trsv.spef $(PNR) flow/views.tcl > build/views/log_$*.txt 2>&1 \
+	@STAGE_DIR=build/views STAGE_IN=build/$(LAST_STAGE)/trsv.odb CORNERS=$* VIEW_SDC=build/views/trsv_view.sdc \
+	    VIEW_SPEF=build/$(LAST_STAGE)/trsv.spef $(PNR) flow/views.tcl > build/views/log_$*.txt 2>&1 \
 	    || { tail -n 30 build/views/log_$*.txt; exit 1; }
 
 build/views/trsv.v build/views/trsv.spef: build/views/%: build/views/inputs.sum
-	cp build/final/$* $@
+	cp build/$(LAST_STAGE)/$* $@
 
 build/views/scan_chains.txt: build/views/inputs.sum
 	cp build/stitch/scan_chains.txt $@
@@ -147,20 +161,20 @@ build/views/scan_chains.txt: build/views/inputs.sum
 # The layer map and cell LEFs come from the platform; the macros have no GDS and stay empty.
 build/views/trsv.gds: build/views/inputs.sum
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output build/final/trsv.lyt --reference-dir build/final \
+	    --output build/$(LAST_STAGE)/trsv.lyt --reference-dir build/$(LAST_STAGE) \
 	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	    $(foreach tag,$(FLOW_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=trsv -rd in_def=build/final/trsv.def \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=trsv -rd in_def=build/$(LAST_STAGE)/trsv.def \
 	    -rd in_files="$(foreach tag,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)" \
-	    -rd seal_file= -rd layer_map= -rd tech_file=build/final/trsv.lyt -rd out_file=$@ \
+	    -rd seal_file= -rd layer_map= -rd tech_file=build/$(LAST_STAGE)/trsv.lyt -rd out_file=$@ \
 	    -r $(FLOW_HOME)/util/def2stream.py > build/views/gds_log.txt 2>&1 || { tail -n 20 build/views/gds_log.txt; exit 1; }
 
 # PICTURE
 picture: build/views/trsv.png
 
 build/views/trsv.png: build/views/inputs.sum
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/final/trsv.def PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" PICTURE_PNG=$@ \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(LAST_STAGE)/trsv.def PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" PICTURE_PNG=$@ \
 	    openroad -no_splash -exit flow/picture.tcl > build/views/picture_log.txt 2>&1
 
 # FLOORPLAN AND SCAN CHECK
@@ -168,8 +182,8 @@ check-floorplan: build/place/trsv.odb
 	CHECK_DEF=build/place/trsv.def SCAN_CHAINS=build/stitch/scan_chains.txt \
 	    openroad -no_splash -exit flow/check_floorplan.tcl
 
-check-final: build/final/trsv.odb
-	CHECK_DEF=build/final/trsv.def SCAN_CHAINS=build/stitch/scan_chains.txt \
+check-final: build/$(LAST_STAGE)/trsv.odb
+	CHECK_DEF=build/$(LAST_STAGE)/trsv.def SCAN_CHAINS=build/stitch/scan_chains.txt \
 	    openroad -no_splash -exit flow/check_floorplan.tcl
 
 # A macro turned R90 must fail the check.
@@ -179,3 +193,25 @@ check-floorplan-bad:
 	    openroad -no_splash -exit flow/check_floorplan.tcl > build/flow/check_bad.txt 2>&1
 	@grep -q "macro orientation R0 or MY: FAIL" build/flow/check_bad.txt
 	@echo "check-floorplan-bad: the check failed on a macro turned R90, as it must"
+
+# ROUTE CHECK
+# Router DRC and the slack tables of the last routed stage. A figure that misses fails unless signoff/pending
+# lists its key.
+ROUTED_STAGE = $(or $(LAST_STAGE),final)
+ROUTE_CHECK_DRC = --drc build/route/drc.rpt $(if $(filter eco,$(ROUTED_STAGE)),--drc build/eco/drc.rpt)
+
+.PHONY: check-route check-route-bad
+
+check-route: build/$(ROUTED_STAGE)/trsv.odb
+	python3 flow/check_route.py $(ROUTE_CHECK_DRC) --summary build/$(ROUTED_STAGE)/summary.txt --pending signoff/pending
+
+# A short left by the router and a negative setup slack must each fail the check, and pass once listed.
+check-route-bad:
+	@mkdir -p build/flow
+	@! python3 flow/check_route.py --drc tests/cases/route_drc_short.rpt --summary tests/cases/route_summary_negative.txt \
+	    --pending /dev/null > build/flow/check_route_bad.txt
+	@grep -q "route_drc/cases is not listed" build/flow/check_route_bad.txt
+	@grep -q "trsv:slack:setup/func/SS is not listed" build/flow/check_route_bad.txt
+	@python3 flow/check_route.py --drc tests/cases/route_drc_short.rpt --summary tests/cases/route_summary_negative.txt \
+	    --pending tests/cases/route_pending.txt > build/flow/check_route_listed.txt
+	@echo "check-route-bad: the check failed on a router short and a negative slack, as it must"

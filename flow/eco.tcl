@@ -1,0 +1,142 @@
+source flow/load.tcl
+read_db $::env(STAGE_IN)
+set ::clock_tree_built 1
+read_constraints
+set reports $::env(STAGE_DIR)
+set out $::env(STAGE_DIR)
+set block [ord::get_db_block]
+
+# PARASITICS
+# Repair starts from the final stage's extraction, read once for each corner.
+foreach corner $corners {
+    read_spef -corner $corner [file rootname $::env(STAGE_IN)].spef
+}
+
+proc report_summary {file} {
+    report_tns -max -digits 1 > $file
+    foreach corner {slow fast} {
+        foreach side {max min} {
+            report_checks -corner $corner -path_delay $side -format slack_only -digits 1 >> $file
+        }
+    }
+}
+
+set_case_analysis 0 [get_ports scan_en]
+report_summary $reports/summary_before.txt
+report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > $reports/hold_before.txt
+unset_case_analysis [get_ports scan_en]
+
+# CELLS AND NETS BEFORE THE REPAIR
+remove_fillers
+set cells_before {}
+foreach inst [$block getInsts] {
+    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    dict set pins_before [$net getName] [$net getITermCount]
+}
+
+# HOLD REPAIR
+# The margin covers the gap between this timer and sign-off's, which read up to 2.5 ps more hold on the
+# paths from input ports. ECO_HOLD_OPTIONS holds what the repair takes beyond these.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
+
+# LEGALIZATION
+# Cells that the repair left alone are locked, so that only new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# TOUCHED NETS
+# A net is routed again when it gained or lost a pin, or when one of its cells is new, resized or moved.
+set touched {}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [$net getITermCount]} {
+        dict set touched $name $net
+    }
+}
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells_before $name]
+            && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    incr changed
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+
+# DETAILED ROUTE
+regexp {^(\S+)-(\S+)$} $::env(SIGNAL_LAYERS) -> bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    -output_drc $reports/drc.rpt -verbose 1
+set report [open $reports/drc.rpt]
+set violations [regexp -all {violation type} [read $report]]
+close $report
+
+# FILL
+set fillers {}
+foreach tag $vt_tags {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$tag
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement
+
+# VIEWS
+save_stage
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/trsv.v
+
+# PARASITICS
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/trsv.spef
+foreach corner $corners {
+    read_spef -corner $corner $out/trsv.spef
+}
+
+# REPORTS
+set_case_analysis 0 [get_ports scan_en]
+report_summary $reports/summary.txt
+report_design_area >> $reports/summary.txt
+set summary [open $reports/summary.txt a]
+puts $summary "ECO: $changed cells new, resized or moved, [dict size $touched] nets routed again"
+puts $summary "router violations: $violations"
+close $summary
+report_thresholds $reports/thresholds.txt
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup.txt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold.txt
+report_clock_skew > $reports/skew.txt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
