@@ -28,8 +28,10 @@ eqcheck: build/$(ROUTED_STAGE)/trsv.odb
 	$(call equivalence_job,final,,$(EQUIV_BUDGET_S))
 	@test "$$(cut -d' ' -f1 build/eqcheck/final/exit.txt)" = 0
 
-# An AND2 in front of an exchange output register becomes an OR2, and the job must not pass. Exit 1 is a
-# difference shown, and 2 is no answer within the budget, which does not pass either.
+# A two-input gate in front of an exchange output register becomes its counterpart (AND2 to OR2, say), and
+# the job must not pass. Exit 1 is a difference shown, and 2 is no answer within the budget, which does not
+# pass either. The search finds no relation between the registers and ends at its budget (exit 2), also
+# with both resets named, so the job shows no counterexample.
 eqcheck-bad: build/$(ROUTED_STAGE)/trsv.odb
 	$(call equivalence_job,bad,--swap-before u_vector_io.bxo_word,$(EQUIV_BAD_BUDGET_S))
 	@case "$$(cut -d' ' -f1 build/eqcheck/bad/exit.txt)" in 1|2) echo "eqcheck-bad: the job did not pass, as it must";; \

@@ -20,9 +20,13 @@ def remove_output(text, port):
     return text
 
 
-# An AND2 that loads a register of the exchange output turns into an OR2 of the same size.
+# A two-input gate in front of a register of the exchange output turns into its counterpart of the same
+# size (AND2 and OR2, NAND2 and NOR2).
+SWAPS = {"AND2x": "OR2x", "OR2x": "AND2x", "NAND2x": "NOR2x", "NOR2x": "NAND2x"}
+
+
 def swap_gate(text, register):
-    cells = re.findall(r"^ (\S+) (\S+)\s+\((.*?)\);", text, re.M | re.S)
+    cells = re.findall(r"^\s+(\S+) (\S+)\s+\((.*?)\);", text, re.M | re.S)
     driver = {}
     inputs = {}
     for cell_type, name, body in cells:
@@ -41,13 +45,15 @@ def swap_gate(text, register):
         front_type, front = driver[data.group(1).strip()]
         candidates = [(front_type, front)] + [driver[net] for net in inputs[front] if net in driver]
         for gate_type, gate in candidates:
-            if gate_type.startswith("AND2x"):
+            prefix = next((p for p in SWAPS if gate_type.startswith(p)), None)
+            if prefix:
                 line = f" {gate_type} {gate} "
                 if text.count(line) != 1:
                     fail(f"{gate} is not found exactly once")
-                print(f"netlist_copy: {gate} {gate_type} in front of {name} turned into an OR2")
-                return text.replace(line, line.replace(" AND2x", " OR2x", 1))
-    fail(f"no AND2 loads a register named like {register}")
+                new_type = SWAPS[prefix] + gate_type[len(prefix):]
+                print(f"netlist_copy: {gate} {gate_type} in front of {name} turned into {new_type}")
+                return text.replace(line, f" {new_type} {gate} ")
+    fail(f"no two-input AND, OR, NAND or NOR gate loads a register named like {register}")
 
 
 def main():

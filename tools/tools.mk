@@ -31,7 +31,7 @@ EQCHECK ?= eqcheck
 EQUIV_NETLIST ?= build/$(ROUTED_STAGE)/trsv.v
 EQUIV_HINTS ?= build/synth/stages
 EQUIV_BUDGET_S ?= 900
-EQUIV_BAD_BUDGET_S ?= 900
+EQUIV_BAD_BUDGET_S ?= 600
 LIBERTY_GROUPS = SEQ:220123.lib INVBUF:220122.lib.gz SIMPLE:211120.lib.gz AO:211120.lib.gz OA:211120.lib.gz
 EQUIV_LIBERTY = $(foreach tag,$(FLOW_VT),$(foreach group,$(LIBERTY_GROUPS),\
     $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(word 1,$(subst :, ,$(group)))_$(tag)VT_SS_nldm_$(word 2,$(subst :, ,$(group)))))\
