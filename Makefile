@@ -1,7 +1,8 @@
-.DEFAULT_GOAL := views
+.DEFAULT_GOAL := all
 
 include tools/tools.mk
 include flow/flow.mk
+include tools/equivalence.mk
 include model/model.mk
 include tb/bench.mk
 include tests/unit/fp.mk
@@ -9,3 +10,8 @@ include tests/unit/periphery.mk
 include model/murphi/murphi.mk
 include tb/scan/scan.mk
 include tb/xprop/xprop.mk
+include ci.mk
+
+# Every result of the layout: the hand-off views, the GDS and the picture.
+.PHONY: all
+all: views picture

@@ -1,0 +1,50 @@
+SIGNOFF ?= signoff
+CI_JOBS ?= 8
+CI_CHECKS ?= lock,design,bench,coverage,mutants
+# Unrouted nets, illegal macros and unconnected supplies on the routed layout
+CI_LAYOUT_CHECKS ?= routing,macros,grid
+
+.PHONY: ci
+
+# Each step runs as its own make call and stops the run when it fails. Wall times go to build/ci/times.txt.
+define ci_step
+	@echo "ci: $(1)"
+	@start=$$(date +%s); \
+	$(2) || { echo "ci: $(1) failed after $$(($$(date +%s) - start)) s"; exit 1; }; \
+	echo "$(1) $$(($$(date +%s) - start)) s" | tee -a build/ci/times.txt
+endef
+
+ci:
+	@mkdir -p build/ci
+	@: > build/ci/times.txt
+
+	# FUNCTION
+	$(call ci_step,function,$(SIGNOFF) run signoff/trsv.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci)
+	$(call ci_step,unit,$(MAKE) model-test fp-test periphery-test)
+	$(call ci_step,bad-inputs,$(MAKE) check-floorplan-bad check-route-bad)
+
+	# FLOW AT FULL SIZE
+	$(call ci_step,flow,$(MAKE) views)
+	$(call ci_step,flow-checks,$(MAKE) check-floorplan check-final check-route)
+	$(call ci_step,layout,$(SIGNOFF) run signoff/trsv.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_JOBS) --out build/signoff/ci_layout)
+	$(call ci_step,early,$(SIGNOFF) run signoff/trsv.toml --early build/place/trsv.def -j $(CI_JOBS) --out build/signoff/ci_early)
+
+	# NETLIST
+	$(call ci_step,equivalence,$(MAKE) equivalence)
+	$(call ci_step,netlist-simulation,$(MAKE) scan-sim xprop-sim)
+	@echo "ci: passed"
+
+# SIGN-OFF
+# The layout to GDS and the hand-off views, the project's own checks of what sign-off does not measure, and
+# the whole sign-off run, recorded into runs/signoff.csv. Stages whose inputs have not changed are kept, so
+# a clean rebuild needs an empty build folder. SIGNOFF OPEN (exit 0) means every miss is listed in
+# signoff/pending; only SIGNOFF PASS is signed off.
+.PHONY: signoff own-checks
+
+own-checks:
+	$(MAKE) check-floorplan check-final check-route scan-sim xprop-sim eqcheck
+
+signoff:
+	$(MAKE) views picture
+	$(MAKE) own-checks
+	$(SIGNOFF) run signoff/trsv.toml -j $(CI_JOBS) --record
