@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and worked concrete cases through it. Rows R1 to R10 come from that review. Rows S1 to S4 come from a second reading of the plan against the requirements. Each row gives the failing case, the fix in the specification, and the test or run that covers it.
+Rows R1 to R10 come from the plan's design review, which worked concrete cases through the plan before design work. Rows S1 to S4 come from a second reading of the plan against the requirements, and rows S5 to S7 from the protocol models (Model checking, Findings). Each row gives the failing case, the fix in the specification, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,18 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - serious
      - ``rhs_ready`` and ``bxi_ready`` stay low from a solve's start until its last exchange-out transfer.
      - Testbench runs test=backpressure and test=ports.
+   * - S5
+     - The hazard rules had a row's unknown leave the destination list at writeback "in order". A one-beat row in the other slot writes back before a longer row that opened first, a list popped at its head then drops the open row, and a later refill of that unknown is written with the old value and not pending.
+     - serious
+     - A row leaves the list at its own writeback, whatever its place in the list. The sequencer builds the list from the two slot registers and the rows in the writeback pipeline, which already behaves that way, so the RTL did not change.
+     - Refill-message and issue-pipeline models, whose variants with a head-popped list (``REMOVE_OWN_ROW``) fail. No directed testbench case holds the trace; random cases may reach it but are not known to. Listed as a gap.
+   * - S6
+     - A window that holds one unknown in two entries makes a beat wait on a row that never closes, because ``OPEN_ROW`` compares entries, not tags.
+     - moderate
+     - The packer keeps each unknown once in a window, and the specification lists the case under the watchdog.
+     - Refill-message model, whose variant with the window fails. The reference model reports WATCHDOG. No testbench case drives such a program.
+   * - S7
+     - A reset overlap shorter than a synchronizer's delay clears one side's toggles only, which replays the last access or starts one with a cleared address; a host that holds ``reg_req`` through ``reg_rst_n`` has its access done twice.
+     - serious
+     - Each reset pulse, gap and overlap lasts at least three ``reg_clk`` cycles, and the host drops ``reg_req`` and ignores ``reg_ack`` while ``reg_rst_n`` is asserted. Both are requirements on the chip, stated in the interface.
+     - Register-handshake model, whose variants with a short overlap and a held request fail. Testbench run test=reset_register drives the stated host.
