@@ -4,7 +4,7 @@ patience = 3
 
 [files]
 synth = "build/synth/trsv.v"
-def = "build/final/trsv.def"
+def = "build/eco/trsv.def"
 gds = "build/views/trsv.gds"
 
 # MODES
@@ -78,3 +78,8 @@ reason = "exchange-in bits 63:42 are ignored by the interface's format"
 what = "unread_input"
 names = ["reg_wdata[11]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
 reason = "no register has a bit at these write-data positions (LOAD uses 10:0 and 13:12)"
+
+# RETIMED REGISTERS
+[[retimed]]
+registers = ["u_gather.q_pos*", "u_gather.s_pos*"]
+reason = "the register-by-register comparison finds next-state differences in the item queue's and prefetch slots' position bits (q_pos gains an enable in synthesis); the equivalence job (make eqcheck), which compares the netlist with registers unpaired, proves the synthesized and routed netlists equal to the RTL at every output and macro pin"
