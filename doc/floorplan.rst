@@ -158,6 +158,10 @@ Power grid
      - straps, and the join to the macros' M4 supply stripes
      - 0.12
      - 5.4
+   * - M5 over the vector banks
+     - the banks' own straps, joined to their M4 stripes and to the M6 straps
+     - 0.12
+     - 1.2
    * - M6
      - straps
      - 0.288
@@ -170,6 +174,13 @@ Power grid
      - mesh for power only, with the block's supply pins on M9
      - 1.6
      - 21.6
+
+The vector banks draw 3 mW each in 8.36 x 33.6 um, about 10.7 uW/um2, which is three times the density of
+a value memory, and they stand back to back. The core's M5 straps cross a bank only once or twice, and the
+banks then dropped 3.2% against 1.3% for the cells beside them. The banks therefore have a grid of their
+own: M5 straps at a pitch of 1.2 um, which pdngen keeps out of the neighbouring bank's halo, so each bank
+gets five pairs. Their worst drop is now 2.2% (sign-off, r14). The other memories keep the core's straps, so that M5 stays
+free for routing over them.
 
 The vias between M6 and M7 and between M7 and M8 are set 0.078 um apart and those between M8 and M9
 0.114 um, because pdngen's own cut pitch breaks the deck's via spacing there. Signals and clocks route on

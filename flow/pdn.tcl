@@ -25,7 +25,18 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # MACROS
 # Each memory's supply runs in M4 stripes across it, and the M5 straps pass over and take them.
 define_pdn_grid -name memories -voltage_domains CORE -macro -orient {R0 MY} \
-    -cells $macros -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+    -cells [lsearch -all -inline -not -exact $macros fakeregfile_128x64] \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 add_pdn_connect -grid memories -layers {M4 M5}
+
+# The vector banks draw 3 mW each in 8.36 x 33.6 um, three times the power density of a value memory, and
+# stand back to back. The core's M5 straps cross a bank once or twice, which left the banks 13 mV below
+# the cells beside them. Straps of their own, 1.2 um apart and clear of both pin edges, take the banks'
+# M4 stripes up to the core's M6 straps.
+define_pdn_grid -name banks -voltage_domains CORE -macro -orient {R0 MY} -cells fakeregfile_128x64 \
+    -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.2 -offset 0.6
+add_pdn_connect -grid banks -layers {M4 M5}
+add_pdn_connect -grid banks -layers {M5 M6}
 
 pdngen
