@@ -1,4 +1,5 @@
 source flow/load.tcl
+source flow/routed.tcl
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_constraints
@@ -10,15 +11,6 @@ set block [ord::get_db_block]
 # Repair starts from the final stage's extraction, read once for each corner.
 foreach corner $corners {
     read_spef -corner $corner [file rootname $::env(STAGE_IN)].spef
-}
-
-proc report_summary {file} {
-    report_tns -max -digits 1 > $file
-    foreach corner {slow fast} {
-        foreach side {max min} {
-            report_checks -corner $corner -path_delay $side -format slack_only -digits 1 >> $file
-        }
-    }
 }
 
 set_case_analysis 0 [get_ports scan_en]
@@ -105,38 +97,11 @@ set report [open $reports/drc.rpt]
 set violations [regexp -all {violation type} [read $report]]
 close $report
 
-# FILL
-set fillers {}
-foreach tag $vt_tags {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fillers ${cell}_ASAP7_75t_$tag
-    }
-}
-filler_placement $fillers
-global_connect
-check_placement
-
-# VIEWS
-save_stage
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/trsv.v
-
-# PARASITICS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/trsv.spef
-foreach corner $corners {
-    read_spef -corner $corner $out/trsv.spef
-}
-
-# REPORTS
-set_case_analysis 0 [get_ports scan_en]
-report_summary $reports/summary.txt
-report_design_area >> $reports/summary.txt
+# FILL, VIEWS AND REPORTS
+fill_rows
+write_routed $out
+report_routed $reports
 set summary [open $reports/summary.txt a]
 puts $summary "ECO: $changed cells new, resized or moved, [dict size $touched] nets routed again"
 puts $summary "router violations: $violations"
 close $summary
-report_thresholds $reports/thresholds.txt
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup.txt
-report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold.txt
-report_clock_skew > $reports/skew.txt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt

@@ -111,7 +111,7 @@ build/route/trsv.odb: build/route/inputs.sum
 final: build/final/trsv.odb
 
 build/final/inputs.sum: build/route/trsv.odb FORCE
-	$(call input_sum,build/route/trsv.odb $(SDC_FILE) flow/load.tcl flow/final.tcl,$(FLOW_VT))
+	$(call input_sum,build/route/trsv.odb $(SDC_FILE) flow/load.tcl flow/routed.tcl flow/final.tcl,$(FLOW_VT))
 
 build/final/trsv.odb: build/final/inputs.sum
 	$(call run_stage,final,build/route/trsv.odb,slow fast)
@@ -122,7 +122,7 @@ build/final/trsv.v build/final/trsv.spef: build/final/trsv.odb
 eco: build/eco/trsv.odb
 
 build/eco/inputs.sum: build/final/trsv.odb FORCE
-	$(call input_sum,build/final/trsv.odb build/final/trsv.spef $(SDC_FILE) flow/load.tcl flow/eco.tcl,\
+	$(call input_sum,build/final/trsv.odb build/final/trsv.spef $(SDC_FILE) flow/load.tcl flow/routed.tcl flow/eco.tcl,\
 	    $(FLOW_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS))
 
 build/eco/trsv.odb: build/eco/inputs.sum

@@ -1,0 +1,50 @@
+# FILL
+# Every gap in the rows is filled from the thresholds in use, and taps stay where they are.
+proc fill_rows {} {
+    global vt_tags
+    set fillers {}
+    foreach tag $vt_tags {
+        foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+            lappend fillers ${cell}_ASAP7_75t_$tag
+        }
+    }
+    filler_placement $fillers
+    global_connect
+    check_placement
+}
+
+# VIEWS AND PARASITICS
+# The database and DEF are written before extraction, which drops the router's patches. The timer sees the
+# extracted wires only through the SPEF, read once for each corner.
+proc write_routed {out} {
+    global platform corners
+    save_stage
+    write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/trsv.v
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $out/trsv.spef
+    foreach corner $corners {
+        read_spef -corner $corner $out/trsv.spef
+    }
+}
+
+# REPORTS
+# Timing at both corners in functional mode, with scan_en held.
+proc report_summary {file} {
+    report_tns -max -digits 1 > $file
+    foreach corner {slow fast} {
+        foreach side {max min} {
+            report_checks -corner $corner -path_delay $side -format slack_only -digits 1 >> $file
+        }
+    }
+}
+
+proc report_routed {reports} {
+    set_case_analysis 0 [get_ports scan_en]
+    report_summary $reports/summary.txt
+    report_design_area >> $reports/summary.txt
+    report_thresholds $reports/thresholds.txt
+    report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/setup.txt
+    report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold.txt
+    report_clock_skew > $reports/skew.txt
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.txt
+}
