@@ -43,4 +43,4 @@ Resets and test
 Power
 -----
 
-The supply pins are the M9 stripes of the block's M8 and M9 mesh, 21.6 um apart. Sign-off measures the block's own static drop fed from those pins, with the SRAM powers of the requirements. The chip's limit of 3% per rail covers the top grid and the block together, so the top's grid must keep its own drop to the block pins within what the block leaves (see the README's table).
+The supply pins are the M9 stripes of the block's M8 and M9 mesh, 21.6 um apart. Sign-off measures the block's own static drop fed from those pins, with the SRAM powers of the requirements. The chip's limit of 3% per rail covers the top grid and the block together, so the top's grid must keep its own drop to the block pins within what the block leaves. The block's own worst drop is 2.05% on VDD and 2.16% on VSS, both at a vector bank (sign-off, r14), which leaves the top about 0.8% per rail. The block draws 154.7 mW at TT on the sustained workload, with the SRAM powers of the requirements (sign-off, r13).
