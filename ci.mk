@@ -42,7 +42,7 @@ ci:
 .PHONY: signoff own-checks
 
 own-checks:
-	$(MAKE) check-floorplan check-final check-route scan-sim xprop-sim eqcheck
+	$(MAKE) check-floorplan check-final check-route scan-sim xprop-sim equivalence
 
 signoff:
 	$(MAKE) views picture

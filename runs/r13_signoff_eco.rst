@@ -9,7 +9,7 @@ a clean rebuild, with three changes to the configuration since r11:
   register reads, and the shift mode's crossing entry is gone.
 - ``[[retimed]]`` lists ``u_gather.q_pos*`` and ``u_gather.s_pos*``. In r11 the register-by-register
   comparison with the RTL found these 14 registers different, and 96 macro inputs that they feed were
-  left undecided. The equivalence job (``make eqcheck``) proves the synthesized netlist and the ECO's
+  left undecided. The equivalence job (``make equivalence``) proves the synthesized netlist and the ECO's
   netlist equal to the RTL with registers unpaired (exit 0, 31 s and 29 s).
 
 The testbench no longer checks ``scan_out`` during functional runs, which failed every gate-level run in

@@ -50,5 +50,5 @@ layout, built from commit fa54600 with the bank straps. Every check passed::
 The figures are in ``runs/signoff.csv``, written by this run. Timing through the SRAMs, power and IR drop
 rest on the kit's typical-only SRAM views and the requirements' SRAM power estimates, so they are
 estimates. The own checks passed on the same layout: ``make check-final`` (15 items), ``make
-check-route``, ``make eqcheck`` (exit 0 in 32 s), ``make scan-sim`` (16 chains) and ``make xprop-sim``
+check-route``, ``make equivalence`` (exit 0 in 32 s), ``make scan-sim`` (16 chains) and ``make xprop-sim``
 (RTL, synthesized and routed netlists).

@@ -40,7 +40,7 @@ CI
      - ``signoff run --early`` on the placed DEF
    * - equivalence
      - 30
-     - ``make eqcheck`` on the ECO's netlist, exit 0
+     - ``make equivalence`` on the ECO's netlist, exit 0
    * - netlist-simulation
      - 4
      - scan shift through 16 chains and four-state runs on the RTL, synthesized and routed netlists
@@ -54,7 +54,7 @@ make signoff
 
 ``make signoff`` took 56 minutes: the views and picture (up to date after CI), the own checks and the
 whole sign-off run with ``--record``. All own checks passed (``check-floorplan`` and ``check-final`` with
-15 items each, ``check-route``, ``scan-sim``, ``xprop-sim`` on three netlists, ``eqcheck`` exit 0), and
+15 items each, ``check-route``, ``scan-sim``, ``xprop-sim`` on three netlists, ``equivalence`` exit 0), and
 sign-off gave::
 
    PASS  lock         2 of 2 items passed

@@ -82,4 +82,4 @@ reason = "no register has a bit at these write-data positions (LOAD uses 10:0 an
 # RETIMED REGISTERS
 [[retimed]]
 registers = ["u_gather.q_pos*", "u_gather.s_pos*"]
-reason = "the register-by-register comparison finds next-state differences in the item queue's and prefetch slots' position bits (q_pos gains an enable in synthesis); the equivalence job (make eqcheck), which compares the netlist with registers unpaired, proves the synthesized and routed netlists equal to the RTL at every output and macro pin"
+reason = "the register-by-register comparison finds next-state differences in the item queue's and prefetch slots' position bits (q_pos gains an enable in synthesis); the equivalence job (make equivalence), which compares the netlist with registers unpaired, proves the synthesized and routed netlists equal to the RTL at every output and macro pin"
