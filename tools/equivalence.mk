@@ -24,7 +24,7 @@ define equivalence_job
 endef
 
 # RTL AGAINST THE LAST NETLIST
-eqcheck: build/$(ROUTED_STAGE)/trsv.odb
+eqcheck: build/$(LAST_STAGE)/trsv.odb
 	$(call equivalence_job,final,,$(EQUIV_BUDGET_S))
 	@test "$$(cut -d' ' -f1 build/eqcheck/final/exit.txt)" = 0
 
@@ -32,7 +32,7 @@ eqcheck: build/$(ROUTED_STAGE)/trsv.odb
 # the job must not pass. Exit 1 is a difference shown, and 2 is no answer within the budget, which does not
 # pass either. The search finds no relation between the registers and ends at its budget (exit 2), also
 # with both resets named, so the job shows no counterexample.
-eqcheck-bad: build/$(ROUTED_STAGE)/trsv.odb
+eqcheck-bad: build/$(LAST_STAGE)/trsv.odb
 	$(call equivalence_job,bad,--swap-before u_vector_io.bxo_word,$(EQUIV_BAD_BUDGET_S))
 	@case "$$(cut -d' ' -f1 build/eqcheck/bad/exit.txt)" in 1|2) echo "eqcheck-bad: the job did not pass, as it must";; \
 	    *) echo "eqcheck-bad: expected exit 1 or 2"; exit 1;; esac

@@ -5,13 +5,8 @@ set_thread_count $::env(THREADS)
 
 # LIBRARIES
 # Slow corner, standard cells first because the first library sets the units (ps, fF).
-foreach tag $vt_tags {
-    foreach {group release} {SEQ 220123.lib INVBUF 220122.lib.gz SIMPLE 211120.lib.gz AO 211120.lib.gz OA 211120.lib.gz} {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${tag}VT_SS_nldm_$release
-    }
-}
-foreach macro $::env(MACROS) {
-    read_liberty $platform/lib/NLDM/$macro.lib
+foreach file $::env(SYNTH_LIBERTY) {
+    read_liberty $file
 }
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag $vt_tags {

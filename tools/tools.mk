@@ -5,7 +5,15 @@ THREADS ?= 8
 SYNTH_VT ?= L R SL
 MACROS = fakeram_256x128 fakeram_256x64 fakeram7_256x32 fakeregfile_128x64
 
-SYNTH = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT="$(SYNTH_VT)" MACROS="$(MACROS)" THREADS=$(THREADS) \
+# SLOW-CORNER LIBERTY
+# Standard cells of each threshold in $(1), then the SRAM views. Synthesis and the equivalence job read the
+# same list.
+LIBERTY_GROUPS = SEQ:220123.lib INVBUF:220122.lib.gz SIMPLE:211120.lib.gz AO:211120.lib.gz OA:211120.lib.gz
+slow_liberty = $(foreach tag,$(1),$(foreach group,$(LIBERTY_GROUPS),\
+    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(word 1,$(subst :, ,$(group)))_$(tag)VT_SS_nldm_$(word 2,$(subst :, ,$(group)))))\
+    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+SYNTH = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT="$(SYNTH_VT)" SYNTH_LIBERTY="$(strip $(call slow_liberty,$(SYNTH_VT)))" MACROS="$(MACROS)" THREADS=$(THREADS) \
         $(GATESYN) tools/synth.tcl
 PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
 # The router's tree builder spends skew on timing unless this bounds it (ps).
@@ -28,15 +36,11 @@ simulate_netlist = $(call simulate_capped,$(1),-nospecify $(2))
 
 # EQUIVALENCE
 EQCHECK ?= eqcheck
-EQUIV_NETLIST ?= build/$(ROUTED_STAGE)/trsv.v
+EQUIV_NETLIST ?= build/$(LAST_STAGE)/trsv.v
 EQUIV_HINTS ?= build/synth/stages
 EQUIV_BUDGET_S ?= 900
 EQUIV_BAD_BUDGET_S ?= 600
-LIBERTY_GROUPS = SEQ:220123.lib INVBUF:220122.lib.gz SIMPLE:211120.lib.gz AO:211120.lib.gz OA:211120.lib.gz
-EQUIV_LIBERTY = $(foreach tag,$(FLOW_VT),$(foreach group,$(LIBERTY_GROUPS),\
-    $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(word 1,$(subst :, ,$(group)))_$(tag)VT_SS_nldm_$(word 2,$(subst :, ,$(group)))))\
-    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-
+EQUIV_LIBERTY = $(strip $(call slow_liberty,$(FLOW_VT)))
 
 # TOOL CHECK
 TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(firstword $(SIMULATOR)) $(EQCHECK)
