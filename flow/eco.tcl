@@ -19,10 +19,21 @@ report_checks -corner fast -path_delay min -group_path_count 20 -digits 1 > $rep
 unset_case_analysis [get_ports scan_en]
 
 # CELLS AND NETS BEFORE THE REPAIR
+# A cell counts as unchanged while its master and location are those it had before the repair.
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+proc unchanged {inst} {
+    global cells_before
+    set name [$inst getName]
+    return [expr {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]}]
+}
+
 remove_fillers
 set cells_before {}
 foreach inst [$block getInsts] {
-    dict set cells_before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set cells_before [$inst getName] [cell_state $inst]
 }
 set pins_before {}
 foreach net [$block getNets] {
@@ -32,9 +43,7 @@ foreach net [$block getNets] {
 # HOLD REPAIR
 # The margin covers the gap between this timer and sign-off's, which read up to 2.5 ps more hold on the
 # paths from input ports. ECO_HOLD_OPTIONS holds what the repair takes beyond these.
-set_wire_rc -clock -layer M5
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+set_routing
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
 
@@ -42,9 +51,7 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTI
 # Cells that the repair left alone are locked, so that only new and resized cells move.
 set locked {}
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name] && [$inst getPlacementStatus] eq "PLACED"
-            && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst]} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
     }
@@ -68,9 +75,7 @@ foreach net [$block getNets] {
 }
 set changed 0
 foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $cells_before $name]
-            && [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    if {[unchanged $inst]} {
         continue
     }
     incr changed
@@ -90,9 +95,7 @@ dict for {name net} $touched {
 global_route -end_incremental
 
 # DETAILED ROUTE
-regexp {^(\S+)-(\S+)$} $::env(SIGNAL_LAYERS) -> bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports/drc.rpt -verbose 1
+route_detailed $reports/drc.rpt
 set report [open $reports/drc.rpt]
 set violations [regexp -all {violation type} [read $report]]
 close $report

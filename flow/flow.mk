@@ -101,7 +101,7 @@ build/cts/trsv.odb: build/cts/inputs.sum
 route: build/route/trsv.odb
 
 build/route/inputs.sum: build/cts/trsv.odb FORCE
-	$(call input_sum,build/cts/trsv.odb $(SDC_FILE) flow/load.tcl flow/route.tcl,\
+	$(call input_sum,build/cts/trsv.odb $(SDC_FILE) flow/load.tcl flow/routed.tcl flow/route.tcl,\
 	    $(FLOW_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(SETUP_MARGIN) $(HOLD_MARGIN))
 
 build/route/trsv.odb: build/route/inputs.sum
@@ -197,13 +197,12 @@ check-floorplan-bad:
 # ROUTE CHECK
 # Router DRC and the slack tables of the last routed stage. A figure that misses fails unless signoff/pending
 # lists its key.
-ROUTED_STAGE = $(or $(LAST_STAGE),final)
-ROUTE_CHECK_DRC = --drc build/route/drc.rpt $(if $(filter eco,$(ROUTED_STAGE)),--drc build/eco/drc.rpt)
+ROUTE_CHECK_DRC = --drc build/route/drc.rpt $(if $(filter eco,$(LAST_STAGE)),--drc build/eco/drc.rpt)
 
 .PHONY: check-route check-route-bad
 
-check-route: build/$(ROUTED_STAGE)/trsv.odb
-	python3 flow/check_route.py $(ROUTE_CHECK_DRC) --summary build/$(ROUTED_STAGE)/summary.txt --pending signoff/pending
+check-route: build/$(LAST_STAGE)/trsv.odb
+	python3 flow/check_route.py $(ROUTE_CHECK_DRC) --summary build/$(LAST_STAGE)/summary.txt --pending signoff/pending
 
 # A short left by the router and a negative setup slack must each fail the check, and pass once listed.
 check-route-bad:

@@ -1,14 +1,12 @@
 source flow/load.tcl
+source flow/routed.tcl
 read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_constraints
 set reports $::env(STAGE_DIR)
 
 # GLOBAL ROUTE
-# Signals and clocks stay on M7 and below, because M8 and M9 carry the supply mesh alone.
-set_wire_rc -clock -layer M5
-set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+set_routing
 global_route -congestion_iterations 100 -congestion_report_file $reports/congestion.rpt
 
 # REPAIR
@@ -21,9 +19,7 @@ detailed_placement
 global_route -end_incremental
 
 # DETAILED ROUTE
-regexp {^(\S+)-(\S+)$} $::env(SIGNAL_LAYERS) -> bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-    -output_drc $reports/drc.rpt -verbose 1
+route_detailed $reports/drc.rpt
 
 # ANTENNAS
 # The ASAP7 technology LEF states no antenna rules, so the check is expected to find nothing.

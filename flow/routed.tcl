@@ -1,3 +1,16 @@
+# ROUTING
+# Signals and clocks stay on M7 and below, because M8 and M9 carry the supply mesh alone.
+proc set_routing {} {
+    set_wire_rc -clock -layer M5
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+    set_global_routing_layer_adjustment $::env(SIGNAL_LAYERS) 0.25
+}
+
+proc route_detailed {report} {
+    regexp {^(\S+)-(\S+)$} $::env(SIGNAL_LAYERS) -> bottom_layer top_layer
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $report -verbose 1
+}
+
 # FILL
 # Every gap in the rows is filled from the thresholds in use, and taps stay where they are.
 proc fill_rows {} {

@@ -1,5 +1,5 @@
 SCAN_BUILD := build/scan_sim
-SCAN_NETLIST ?= build/$(ROUTED_STAGE)/trsv.v
+SCAN_NETLIST ?= build/$(LAST_STAGE)/trsv.v
 SCAN_CHAINS ?= build/views/scan_chains.txt
 SCAN_BAD_CHAIN ?= 7
 SCAN_KIT_CELLS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))

@@ -1,5 +1,5 @@
 XPROP_BUILD := build/xprop
-XPROP_NETLISTS ?= synth $(ROUTED_STAGE)
+XPROP_NETLISTS ?= synth $(LAST_STAGE)
 XPROP_RTL := $(filter rtl/%,$(BENCH_SOURCES))
 XPROP_MODELS := tb/models/fakeregfile_128x64.sv $(addprefix -v ,$(BENCH_KIT))
 XPROP_CLOCK_GATE := -v $(BENCH_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
