@@ -68,3 +68,14 @@ sign-off gave::
 
 The recorded figures equal those of r15 (``runs/signoff.csv`` is unchanged), so the design is signed off
 from a clean checkout.
+
+Later clean-ups
+---------------
+
+Commits 569dc94 and c5c6730 merged repeated script code: one slow-corner Liberty list for synthesis and
+the equivalence job, one variable for the last routed stage, and shared routing procedures for the routing
+and ECO stages. Synthesis, routing, final and ECO were run again in the working folder. The synthesized
+netlist and every DEF, netlist, SPEF and view of the later stages came out unchanged, byte for byte. A fresh clone of
+c5c6730 passed ``.ci/run`` in 24.7 minutes (function 215 s, unit 84 s, flow 326 s, flow checks 38 s,
+layout 503 s, early 275 s, equivalence 33 s, netlist simulation 5 s), with the same ECO DEF, netlist and
+SPEF. The whole sign-off run was not repeated after these commits, because no input that it reads changed.
