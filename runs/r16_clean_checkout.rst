@@ -78,4 +78,5 @@ and ECO stages. Synthesis, routing, final and ECO were run again in the working 
 netlist and every DEF, netlist, SPEF and view of the later stages came out unchanged, byte for byte. A fresh clone of
 c5c6730 passed ``.ci/run`` in 24.7 minutes (function 215 s, unit 84 s, flow 326 s, flow checks 38 s,
 layout 503 s, early 275 s, equivalence 33 s, netlist simulation 5 s), with the same ECO DEF, netlist and
-SPEF. The whole sign-off run was not repeated after these commits, because no input that it reads changed.
+SPEF. The whole sign-off run was not repeated after these commits. Of the inputs that it reads, only one
+reason string in the sign-off configuration changed after r16 (commit b4f6c1e).
