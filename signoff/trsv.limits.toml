@@ -96,3 +96,9 @@ max = 1400
 [[goal]]
 figure = "bench_max_result_cycles"  # FIGURE result_cycles: last operand read to result readable, worst run
 max = 15
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"             # fixed at RTL freeze: die 247.86 x 165.24 um, 3:2, 62% starting utilization
+min = 40956
+max = 40957
