@@ -28,14 +28,17 @@ eqcheck: build/$(LAST_STAGE)/trsv.odb
 	$(call equivalence_job,final,,$(EQUIV_BUDGET_S))
 	@test "$$(cut -d' ' -f1 build/eqcheck/final/exit.txt)" = 0
 
-# A two-input gate in front of an exchange output register becomes its counterpart (AND2 to OR2, say), and
-# the job must not pass. Exit 1 is a difference shown, and 2 is no answer within the budget, which does not
-# pass either. The search finds no relation between the registers and ends at its budget (exit 2), also
-# with both resets named, so the job shows no counterexample.
+# The AND2 that joins the idle state with the synchronized reset in front of fl_ready becomes an OR2, so
+# out of reset fl_ready is held at 1, and rhs_ready and bxi_ready, which share the gate, stop waiting for
+# the solve. Only exit 1 with a counterexample in the report passes, and a time-out or crash fails.
+# A swap ahead of a data register without reset, such as bxo_word, ends with no answer, because the
+# golden's copy stays unknown until a solve reaches the exchange phase, far past the search's depth.
 eqcheck-bad: build/$(LAST_STAGE)/trsv.odb
-	$(call equivalence_job,bad,--swap-before u_vector_io.bxo_word,$(EQUIV_BAD_BUDGET_S))
-	@case "$$(cut -d' ' -f1 build/eqcheck/bad/exit.txt)" in 1|2) echo "eqcheck-bad: the job did not pass, as it must";; \
-	    *) echo "eqcheck-bad: expected exit 1 or 2"; exit 1;; esac
+	$(call equivalence_job,bad,--swap-before u_factor_load.fl_ready,$(EQUIV_BAD_BUDGET_S))
+	@test "$$(cut -d' ' -f1 build/eqcheck/bad/exit.txt)" = 1 \
+	    || { echo "eqcheck-bad: expected exit 1, a difference shown"; exit 1; }
+	@python3 tools/eqcheck_difference.py build/eqcheck/bad/report.json
+	@echo "eqcheck-bad: the job showed a difference, as it must"
 
 # Names for the rest of the project
 equivalence: eqcheck

@@ -20,8 +20,8 @@ def remove_output(text, port):
     return text
 
 
-# A two-input gate in front of a register of the exchange output turns into its counterpart of the same
-# size (AND2 and OR2, NAND2 and NOR2).
+# A two-input gate in front of the named register turns into its counterpart of the same size (AND2 and
+# OR2, NAND2 and NOR2).
 SWAPS = {"AND2x": "OR2x", "OR2x": "AND2x", "NAND2x": "NOR2x", "NOR2x": "NAND2x"}
 
 
