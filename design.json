@@ -49,6 +49,7 @@
   "bench": {
     "top": "trsv_tb",
     "files": [
+      "tb/trsv_latency_pkg.sv",
       "tb/trsv_reg_host.sv",
       "tb/trsv_port_checks.sv",
       "tb/trsv_tb.sv"

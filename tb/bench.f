@@ -18,6 +18,8 @@ rtl/trsv_sync.sv
 rtl/trsv_vector_io.sv
 rtl/trsv.sv
 tb/models/fakeregfile_128x64.sv
+tb/trsv_latency_pkg.sv
+tb/trsv_latency_probes.sv
 tb/trsv_reg_host.sv
 tb/trsv_port_checks.sv
 tb/trsv_tb.sv

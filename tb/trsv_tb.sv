@@ -27,7 +27,7 @@ module trsv_tb;
   localparam int RHS_BEATS      = 256;
   localparam int SOLUTION_BEATS = 256;
   localparam int SOLVE_LIMIT    = 1400;     // workload, last rhs beat to first solution beat
-  localparam int RESULT_LIMIT   = 15;       // cycles per dependent row
+  localparam int RESULT_LIMIT   = trsv_latency_pkg::RESULT_LIMIT;
   localparam int READY_LIMIT    = 5;        // edges from rst_n rising to a transfer offered at once
   localparam int STALL_LIMIT    = 4000;     // clk cycles without progress on a port
   localparam int OUTPUT_LIMIT   = 40000;    // clk cycles from the start to the last output
@@ -247,6 +247,7 @@ module trsv_tb;
   endfunction
 
   function automatic void finish_run();
+    errors += trsv_latency_pkg::finish();
     if (errors + host.faults + checks.violations != 0) begin
       $display("BENCH FAIL: %0d errors, %0d register-port faults, %0d protocol violations",
                errors, host.faults, checks.violations);
@@ -1044,7 +1045,13 @@ module trsv_tb;
                real'(cycles - 2 * further) / real'(span));
     end
     worst = per_row[0] > per_row[1] ? per_row[0] : per_row[1];
-    $display("FIGURE result_cycles %0d", $rtoi($ceil(worst)));
+
+    // Where the probes are bound, the end of the run gives the figure from every row.
+    if (trsv_latency_pkg::file_probes == 0) begin
+      $display("FIGURE result_cycles %0d", $rtoi($ceil(worst)));
+    end else begin
+      $display("chains: result_cycles %0d, rounded up", $rtoi($ceil(worst)));
+    end
     if (worst > RESULT_LIMIT) begin
       fail($sformatf("result_cycles %0.2f, limit %0d", worst, RESULT_LIMIT));
     end
