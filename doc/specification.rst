@@ -205,7 +205,12 @@ Cycle c is the cycle in which a beat issues and its operands are read from the r
    * - Result readable by a beat issuing in cycle
      - c+13
 
-The loop from a row's last operand read to the first read of its result is therefore 13 cycles against the bound of 15 in the requirements. The mark of a row's first beat reaches every entry and every refill item in flight at the end of its issue cycle, so the next beat already sees it and no bypass compare is needed.
+The requirements bound two of these steps, and we count them as follows:
+
+- A register-file read takes one cycle. The index word registered at the sequencer at the end of cycle c-1 selects the entries of the active window that the lane operand registers take at the end of cycle c. This holds in every cycle in which the lane registers are enabled, stalls included.
+- The result loop of a row starts in cycle c of its last beat, in which its last operands are read. It ends in the first cycle in which a beat could read the result, which is the cycle after the writeback, because the entries and the bank word take the result at the end of the writeback cycle. A row written back in cycle w takes w + 1 - c cycles, which is 13 here against the bound of 15 in the requirements.
+
+The mark of a row's first beat reaches every entry and every refill item in flight at the end of its issue cycle, so the next beat already sees it and no bypass compare is needed.
 
 Register file
 -------------
