@@ -20,7 +20,7 @@ ci:
 
 	# FUNCTION
 	$(call ci_step,function,$(SIGNOFF) run signoff/trsv.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci)
-	$(call ci_step,unit,$(MAKE) model-test fp-test periphery-test)
+	$(call ci_step,unit,$(MAKE) model-test fp-test periphery-test bench)
 	$(call ci_step,bad-inputs,$(MAKE) check-floorplan-bad check-route-bad)
 
 	# FLOW AT FULL SIZE
