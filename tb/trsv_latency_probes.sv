@@ -17,7 +17,7 @@ module trsv_index_probe #(
   import trsv_latency_pkg::*;
 
   longint cycle = 0;
-  int     rows_in_flight = 0;
+  int     rows_noted = 0;
 
   initial begin
     index_probes++;
@@ -30,15 +30,15 @@ module trsv_index_probe #(
 
     // Rows cut by a reset or a new solve never write back.
     if (rst_n !== 1'b1 || start === 1'b1) begin
-      if (rows_in_flight != 0) begin
+      if (rows_noted != 0) begin
         row_open = '{default: 1'b0};
-        rows_in_flight = 0;
+        rows_noted = 0;
       end
     end else if (issue === 1'b1 && row_end === 1'b1) begin
       if (row_open[row_unknown]) begin
         result_failure($sformatf("unknown %0d ends a second row before the first wrote back", row_unknown));
       end else begin
-        rows_in_flight++;
+        rows_noted++;
       end
       row_open[row_unknown] = 1'b1;
       row_read_cycle[row_unknown] = cycle;
