@@ -216,7 +216,9 @@ Order and contention
    * - Solution out and exchange out on one bank
      - Never at once. The exchange list is read after the solution's last beat has been sent.
    * - ``rst_n`` alone
-     - The register side keeps running. The compute side is idle after the reset, with its registers at their reset values, and the solve in progress is lost. Streaming readies and valids fall within four ``clk`` cycles of the pin and stay low during the reset. A transfer accepted in those cycles may or may not reach its memory. A register access waits without ``reg_ack`` and is served once after the reset.
+     - The register side keeps running. The compute side is idle after the reset, with its registers at their reset values, and the solve in progress is lost. Streaming readies and valids fall within four ``clk`` cycles of the pin and stay low during the reset. A register access waits without ``reg_ack`` and is served once after the reset.
+   * - Transfers taken as ``rst_n`` takes hold
+     - Let edge E be the ``clk`` edge at which the synchronized reset takes hold, which is the last edge with ``fl_ready`` and ``rhs_ready`` high and the third rising edge after the pin falls. A transfer taken at E is lost on every port. A factor-load transfer taken at the edge before E is lost as well, because its write register is cleared. A right-hand-side beat taken at the edge before E is written. An exchange-in word taken at the edge before E is written, except when a right-hand-side beat taken at the same edge writes another word of the same bank. That word would wait a cycle in the exchange hold register, and the reset clears it. Every transfer taken earlier reaches its memory.
    * - ``reg_rst_n`` alone
      - The compute side keeps running, and a solve goes on. ``reg_ack`` is low and no access is accepted during the reset. An access that had already crossed to the compute side is done exactly once, and its acknowledge is dropped.
    * - A transfer offered in the first cycle after ``rst_n`` rises

@@ -219,13 +219,13 @@ Each trace is given as the stimulus that a directed test needs. Unknowns are a, 
      - Block 0 reads a from W0. Block 1 refills a into W1. Block 0's only beat is a one-beat row on a. Block 1's item for a then starts its bank read, takes the old word, and without the compare is written valid and not pending. Block 1 starts before the row writes back, and its first beat reads the old a. This is review S1 (case ``hazard_late_refill``).
    * - ``refill_messages`` ``REMOVE_OWN_ROW``
      - consumer reads the sequential value
-     - Block 0 holds a and b in W0. Row A on a opens over two beats in slot 0, and row B on b takes one beat in slot 1. A's second beat reads b and waits. B writes back and takes A off the head of the list. Block 1's item for a starts, finds no a in the list, and is written valid with the old a. A's second beat issues, block 1 starts and reads the old a before A writes back.
+     - Block 0 holds a and b in W0. Row A on a opens over two beats in slot 0, and row B on b takes one beat in slot 1. A's second beat reads b and waits. B writes back and takes A off the head of the list. Block 1's item for a starts, finds no a in the list, and is written valid with the old a. A's second beat issues, block 1 starts and reads the old a before A writes back. Case ``hazard_list_order`` holds the sequence, with the item carried by a beat of a block between.
    * - ``refill_messages`` ``KEEP_BROADCAST_VALUE``
      - consumer reads the sequential value
      - Block 1's item for a starts its bank read. Block 0's one-beat row on a marks it, writes back and gives it the new a while the read is still out. The old word then returns over the new one, the item is written valid, and block 1 reads the old a. Case ``hazard_inflight`` covers an item in the macro at the mark, but a test must also hold the read data back past the writeback.
    * - ``refill_messages`` ``DISTINCT_TAGS``
      - deadlock
-     - W0 holds a in entries 0 and 1. Row A on a opens over two beats with destination entry 0. The next beat is the first beat of a row with destination entry 1. OPEN_ROW does not fire, the beat waits for A's writeback, and A's second beat is behind it. The hardware stops with WATCHDOG after 1,024 cycles.
+     - W0 holds a in entries 0 and 1. Row A on a opens over two beats with destination entry 0. The next beat is the first beat of a row with destination entry 1. OPEN_ROW does not fire, the beat waits for A's writeback, and A's second beat is behind it. The hardware stops with WATCHDOG after 1,024 cycles. This is review S6 (case ``error_7_duplicate``).
    * - ``issue_pipeline`` ``START_SEES_MARK``
      - consumer reads the sequential value
      - In cycle t block 0's last beat, a one-beat row on a, issues, and block 1's item for a starts its bank read. The list does not hold a until the end of t, so without the compare against the row marked in t the item is not pending. It is written at t+2, and block 1's first beat reads the old a at t+3, nine cycles before the writeback.
@@ -240,7 +240,7 @@ Each trace is given as the stimulus that a directed test needs. Unknowns are a, 
      - W0 entry 1 holds a, and block 0's one-beat row on a issues at t. Block 1's beat, a one-beat row on b at t+9, carries an index item that refills W0 entry 1 with b for block 2. The item is written at t+12 pending, in the cycle of a's broadcast. If the broadcast to the old tag wins, the entry tagged b holds a's value, not pending, and block 2 reads it. This is review R4 (case ``hazard_broadcast``).
    * - ``issue_pipeline`` ``REMOVE_OWN_ROW``
      - consumer reads the sequential value
-     - W0 holds a and b. Row A on a opens at t in slot 0, row B on b takes one beat at t+1 in slot 1, and A's second beat reads b and waits. B writes back at t+13 and takes A off the head of the list. A's second beat ends block 0 at t+14, when block 2's item for a starts its read, unseen by the list. Block 1 (W0, no refill) issues one row at t+15, the item is written at t+16, and block 2 reads the old a at t+17. A writes back at t+26.
+     - W0 holds a and b. Row A on a opens at t in slot 0, row B on b takes one beat at t+1 in slot 1, and A's second beat reads b and waits. B writes back at t+13 and takes A off the head of the list. A's second beat ends block 0 at t+14, when block 2's item for a starts its read, unseen by the list. Block 1 (W0, no refill) issues one row at t+15, the item is written at t+16, and block 2 reads the old a at t+17. A writes back at t+26. This is review S5 (case ``hazard_list_order``).
    * - ``register_handshake`` ``KEEP_REQUEST_TOGGLE``
      - access done twice
      - The plan's rule, in which the request toggle follows the synchronized response during ``reg_rst_n``. The host raises a request and the register side toggles the request. ``reg_rst_n`` asserts before the compute side has seen the toggle, and the register side sets the toggle back. The compute side's synchronizer passes the new value and then the old one, and the compute side does the access for each. This is review S2 (run ``reset_register``).

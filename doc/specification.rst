@@ -233,6 +233,8 @@ The gather reads block k+1's header, mask and stream items while block k runs, a
 
 Up to four items start their bank read in a cycle, one per bank, where each bank takes the oldest of the first four queued items that use it. The stream items are queued first. Read data enters a prefetch buffer of eight items, which writes up to two entries a cycle, and an item whose window is already released is written in the cycle its data arrives. Reads may start before the window is released, and writes start once it is, which is when block k-1's last beat has issued. Block k+1 starts when its s + i items are written and block k's last beat has issued. The packer spreads each refill over the four banks, with no more than eight reads in one bank.
 
+Items wait for their bank read in an item queue of six slots. The gather decodes a stream word of three items only while the queue holds two items or fewer, and a beat hands over at most one index item a cycle. The sixth slot is never used, for any program. It would need a cycle in which no queued item can start, because all eight prefetch slots were taken at the start of the cycle, and in which a beat hands over an index item onto five kept items, or onto two kept items and a decoded word. The buffer can only be full at the start of a cycle if the cycle before wrote nothing, which needs items of the record behind the head that wait for their window. A beat hands over an index item only for the head record while its block runs, so the two meet only in the cycle after a block starts from its predecessor's last beat. The queue cannot hold five items, or two before a decode, at that point. We check this last step by an exhaustive search (``model/queue_bound.py``) of the queue, the prefetch buffer and the order of blocks, with banks, block ends, index items and the order of writes left free. It finds at most five queued items, and six once the sequencer may wait between blocks in any cycle. The testbench asserts the bound of five in every run.
+
 Program errors
 ~~~~~~~~~~~~~~
 
@@ -311,7 +313,7 @@ Clocks, resets and modes
 
 Each reset input is synchronized into each clock domain by ``trsv_sync``, and every flop resets synchronously. In ``test_mode`` the synchronized resets follow the reset pins directly, so that scan can control them.
 
-- ``rst_n`` alone resets the compute side. The register side keeps running. ``fl_ready``, ``rhs_ready``, ``bxi_ready``, ``sol_valid`` and ``bxo_valid`` are low while it lasts. A register access waits, without ``reg_ack``, until the compute side is out of reset, and is then served once.
+- ``rst_n`` alone resets the compute side. The register side keeps running. ``fl_ready``, ``rhs_ready``, ``bxi_ready``, ``sol_valid`` and ``bxo_valid`` are low while it lasts. Transfers taken as the reset takes hold are written or lost as the Interface document's Order and contention table gives. A register access waits, without ``reg_ack``, until the compute side is out of reset, and is then served once.
 - ``reg_rst_n`` alone resets the register side. ``reg_ack`` stays low and no access is accepted while it lasts. The request toggle, address and write data keep their values, so an access already passed to the compute side is served exactly once. After the reset, no new access is accepted until the synchronized response equals the request toggle.
 - The compute side's last-seen and response toggles and its read-data register keep their values through ``rst_n`` alone. The request toggle and the compute side's toggles clear only while both resets are asserted, which each side detects from the other reset's synchronized copy. The two toggle synchronizers have no reset, so neither side's reset can make a finished access look new.
 - Each reset pulse, each gap between pulses and any overlap of the two resets must last at least three ``reg_clk`` cycles. A shorter overlap can clear one side only, which either replays the last access or starts one with a cleared address.

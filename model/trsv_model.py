@@ -326,6 +326,41 @@ def apply_exchange(vector, words):
     return x
 
 
+# COMPUTE-SIDE RESET
+# Edge 0 is the clk edge at which the synchronized rst_n takes hold, the last edge at which the streaming
+# readies are high. A transfer taken at edge 0 is lost. A right-hand-side beat or exchange-in word taken at
+# edge -1 is written at edge 0, except an exchange word that meets a beat of the same edge on another word
+# of its bank. That word would wait a cycle in the exchange hold register, which the reset clears.
+def reset_writes(vector, beats, words):
+    x = list(vector)
+    beat_at = {edge: number for edge, number, _ in beats}
+    writes = []
+    for edge, number, values in beats:
+        if edge < 0:
+            writes.append((edge, 0, [(4 * number + lane, values[lane]) for lane in range(4)]))
+    for edge, word in words:
+        unknown = (word >> 32) & 0x3FF
+        number = beat_at.get(edge)
+        held = number is not None and (unknown >> 2 & 1) == (number & 1) and unknown >> 3 != number >> 1
+        if edge < -1 or (edge == -1 and not held):
+            writes.append((edge + held, 1, [(unknown, word & 0xFFFFFFFF)]))
+    for _, _, pairs in sorted(writes, key=lambda write: write[:2]):
+        for unknown, value in pairs:
+            x[unknown] = value
+    return x
+
+
+# A reset case sends the whole right-hand side, then a second pass of its beats with every sign bit
+# inverted. rst_n takes hold at the edge that takes the last of reset_beats beats, and the one exchange-in
+# word is taken with the beat before it.
+def case_vector(rhs, exchange_words, reset_beats):
+    if not reset_beats:
+        return apply_exchange(rhs, exchange_words)
+    beats = [(number - reset_beats + 1, number, [value ^ NEGATIVE_ZERO for value in rhs[4 * number:4 * number + 4]])
+             for number in range(reset_beats)]
+    return reset_writes(rhs, beats, [(-1, exchange_words[0])])
+
+
 def exchange_out(vector, exchange_list, count):
     return [(unknown << 32 | vector[unknown]) for unknown in exchange_list[:count]]
 
@@ -337,7 +372,7 @@ def run_case(folder):
     image = Image.from_lines(read_hex(folder / "values.hex")[:values], read_hex(folder / "index.hex")[:indexes],
                              read_hex(folder / "stream.hex")[:streams])
     exchange_words = [int(line, 16) for line in read_hex(folder / "exchange_in.hex")[:header[6]]]
-    vector = apply_exchange(rhs_vector(read_hex(folder / "rhs.hex")), exchange_words)
+    vector = case_vector(rhs_vector(read_hex(folder / "rhs.hex")), exchange_words, header[12])
     result = run(image, vector)
 
     failures = []
