@@ -86,12 +86,12 @@ Rows R1 to R10 come from the plan's design review, which worked concrete cases t
      - The hazard rules had a row's unknown leave the destination list at writeback "in order". A one-beat row in the other slot writes back before a longer row that opened first, a list popped at its head then drops the open row, and a later refill of that unknown is written with the old value and not pending.
      - serious
      - A row leaves the list at its own writeback, whatever its place in the list. The sequencer builds the list from the two slot registers and the rows in the writeback pipeline, which already behaves that way, so the RTL did not change.
-     - Refill-message and issue-pipeline models, whose variants with a head-popped list (``REMOVE_OWN_ROW``) fail. No directed testbench case holds the trace; random cases may reach it but are not known to. Listed as a gap.
+     - Refill-message and issue-pipeline models, whose variants with a head-popped list (``REMOVE_OWN_ROW``) fail. Case hazard_list_order in test=hazards, written from the issue-pipeline trace: the index item for the open row's unknown starts its bank read after the one-beat row's writeback and before the open row's, at three offsets.
    * - S6
      - A window that holds one unknown in two entries makes a beat wait on a row that never closes, because ``OPEN_ROW`` compares entries, not tags.
      - moderate
      - The packer keeps each unknown once in a window, and the specification lists the case under the watchdog.
-     - Refill-message model, whose variant with the window fails. The reference model reports WATCHDOG. No testbench case drives such a program.
+     - Refill-message model, whose variant with the window fails. Case error_7_duplicate in test=errors, written from its trace: STATUS reads WATCHDOG with ERROR_BEAT 1, and good_small after it is right.
    * - S7
      - A reset overlap shorter than a synchronizer's delay clears one side's toggles only, which replays the last access or starts one with a cleared address; a host that holds ``reg_req`` through ``reg_rst_n`` has its access done twice.
      - serious

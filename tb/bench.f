@@ -20,4 +20,7 @@ rtl/trsv.sv
 tb/models/fakeregfile_128x64.sv
 tb/trsv_reg_host.sv
 tb/trsv_port_checks.sv
+tb/trsv_memory_pkg.sv
+tb/trsv_memory_checks.sv
+tb/trsv_gather_bound.sv
 tb/trsv_tb.sv

@@ -56,3 +56,34 @@ bench-bad: $(BENCH_BUILD)/verilator/trsv_tb
 	$< +test=fp +cases=$(BENCH_BUILD)/bad_cases +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/bad_input.log 2>&1 || true
 	grep 'BENCH FAIL' $(BENCH_BUILD)/bad_input.log
 	! grep -q 'BENCH PASS' $(BENCH_BUILD)/bad_input.log
+
+# BAD INPUTS OF THE OWN CHECKS
+# Each check runs once on a copy of the sources with one fault, and the run must fail with that check's
+# message: the exchange hold register kept out of reset (reset_exchange readback), a vector bank read
+# enable that ignores test_mode and a block-stream enable left on (memory checks), and a queue bound
+# one below what the hazard cases reach (gather bound).
+bad_copy = $(BENCH_BUILD)/bad_$(1)
+
+define bench_bad_variant
+	rm -rf $(call bad_copy,$(1))
+	mkdir -p $(call bad_copy,$(1))/rtl $(call bad_copy,$(1))/tb
+	cp rtl/*.sv $(call bad_copy,$(1))/rtl/
+	cp tb/*.sv $(call bad_copy,$(1))/tb/
+	sed -i $(3) $(call bad_copy,$(1))/$(2)
+	! cmp -s $(2) $(call bad_copy,$(1))/$(2)
+	sed 's|^rtl/|$(call bad_copy,$(1))/rtl/|; s|^tb/trsv_|$(call bad_copy,$(1))/tb/trsv_|' tb/bench.f > $(call bad_copy,$(1))/bench.f
+	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module trsv_tb \
+	  -Mdir $(call bad_copy,$(1))/verilator -o trsv_tb -f $(call bad_copy,$(1))/bench.f $(BENCH_LIBRARY) \
+	  > $(call bad_copy,$(1))/build.log 2>&1 || { tail -n 20 $(call bad_copy,$(1))/build.log; exit 1; }
+	$(call bad_copy,$(1))/verilator/trsv_tb +test=$(4) +period_ns=$(BENCH_PERIOD) > $(call bad_copy,$(1))/run.log 2>&1 || true
+	grep -m 1 $(5) $(call bad_copy,$(1))/run.log
+	! grep -q 'BENCH PASS' $(call bad_copy,$(1))/run.log
+endef
+
+.PHONY: bench-bad-checks
+
+bench-bad-checks: $(BENCH_KIT)
+	$(call bench_bad_variant,hold,rtl/trsv_vector_io.sv,"s/hold_valid <= 1'b0;/hold_valid <= hold_next;/",reset_compute,'ERROR \[reset_exchange\] solution beat')
+	$(call bench_bad_variant,test_mode,rtl/trsv_sram_vector.sv,'s/assign macro_read = read_enable & ~test_mode;/assign macro_read = read_enable;/',ports,'memory check: .* while test_mode is high')
+	$(call bench_bad_variant,stream,rtl/trsv_gather.sv,'s/stream_enable\[x\] = run \&\& phase != STOP;/stream_enable[x] = x == 1 || (run \&\& phase != STOP);/',fp,'memory check: .* while the block is idle')
+	$(call bench_bad_variant,bound,tb/trsv_gather_bound.sv,'s/QUEUE_LIMIT = 5/QUEUE_LIMIT = 4/',hazards,'gather bound: item queue holds 5 items')

@@ -1078,6 +1078,8 @@ module trsv_tb;
       names.push_back({"error_6_", header_faults[i]});
       names.push_back("good_small");
     end
+    names.push_back("error_7_duplicate");
+    names.push_back("good_small");
     run_list(names);
   endtask
 
@@ -1195,6 +1197,54 @@ module trsv_tb;
     wait_cycles(400);
     reg_expect(ADDR_SOLVE_COUNT, 32'h0, "SOLVE_COUNT after rst_n, CTRL.START not replayed");
     reg_expect(ADDR_STATUS, 32'h0, "STATUS after rst_n, CTRL.START not replayed");
+
+    // EXCHANGE WORD HELD AT THE RESET
+    // reset_exchange's case.hex gives the beats of the second pass. rst_n falls as the third beat from
+    // the end is offered, so the synchronized reset takes hold at the edge of the last one. The exchange
+    // word goes with the beat before it, on another word of its bank, and must not reach the bank.
+    load_case("reset_exchange", ok);
+    if (!ok) begin
+      return;
+    end
+    load_program(1'b0);
+    set_auto_start(1'b0);
+    send(PORT_RHS, SOURCE_RHS, 0, RHS_BEATS);
+    wait_cycles(4);
+    first = rhs_total;
+    for (int beat = 0; beat < int'(case_info[12]); beat++) begin
+      drive(PORT_RHS, 1'b1, source_word(SOURCE_RHS, beat) ^ {4{32'h8000_0000}}, 1'b0);
+      if (beat == int'(case_info[12]) - 3) begin
+        rst_n = 1'b0;
+      end
+      if (beat == int'(case_info[12]) - 2) begin
+        drive(PORT_BXI, 1'b1, source_word(SOURCE_EXCHANGE, 0), 1'b0);
+      end
+      @(negedge clk);
+      if (!rhs_taken) begin
+        fail($sformatf("second-pass beat %0d not taken", beat));
+      end
+      if (beat == int'(case_info[12]) - 2 && !bxi_taken) begin
+        fail("exchange word not taken with the beat before the reset takes hold");
+      end
+      drive(PORT_BXI, 1'b0, '0, 1'b0);
+    end
+    drive(PORT_RHS, 1'b0, '0, 1'b0);
+    if (rhs_ready || rhs_total != first + int'(case_info[12])) begin
+      fail($sformatf("rhs_ready %b after %0d second-pass beats, expected low after %0d", rhs_ready,
+                     rhs_total - first, case_info[12]));
+    end
+    ctrl_auto = 1'b0;
+    solves = 0;
+    release_compute_reset(24);
+    wait_cycles(8);
+    expect_outputs(SOLUTION_BEATS, 0);
+    reg_write(ADDR_CTRL, CTRL_START);
+    guard_from = cycle - 1;
+    guard_active = 1'b1;
+    solves++;
+    check_outputs();
+    reg_expect(ADDR_STATUS, STATUS_DONE, "STATUS after the solve that reads the banks back");
+    reg_expect(ADDR_SOLVE_COUNT, 32'(solves), "SOLVE_COUNT after the solve that reads the banks back");
 
     run_case("good_small", 1'b0, measured);
   endtask
@@ -1472,6 +1522,54 @@ module trsv_tb;
     check_outputs();
     reg_expect(ADDR_STATUS, STATUS_DONE, "STATUS after the solve that follows test_mode");
     reg_expect(ADDR_SOLVE_COUNT, 32'(solves), "SOLVE_COUNT after test_mode");
+
+    // TEST MODE DURING AN OUTPUT
+    // The output of a solve is held back, and test_mode rises before it goes on with ready gaps. The output
+    // reads the banks while no macro may be enabled, so its data has no meaning and only its transfers are
+    // counted. The banks then still hold the solve's result, which a second solve in place turns into
+    // good_small_again's output.
+    current_case = "test_mode in an output";
+    send(PORT_RHS, SOURCE_RHS, 0, RHS_BEATS);
+    sol_hold = 1'b1;
+    reg_write(ADDR_CTRL, CTRL_START);
+    guard_from = cycle - 1;
+    guard_active = 1'b1;
+    guard_sol_target = sol_total + SOLUTION_BEATS;
+    guard_bxo_target = bxo_total + exchange_count;
+    solves++;
+    while (!sol_valid && cycle < guard_from + longint'(OUTPUT_LIMIT)) begin
+      @(negedge clk);
+    end
+    test_mode = 1'b1;
+    sol_expected = SOLUTION_BEATS;
+    bxo_expected = exchange_count;
+    ready_gap = 30;
+    wait_cycles(4);
+    sol_hold = 1'b0;
+    while ((sol_expected > 0 || bxo_expected > 0) && cycle < guard_from + longint'(OUTPUT_LIMIT)) begin
+      @(negedge clk);
+    end
+    if (sol_expected > 0 || bxo_expected > 0) begin
+      fail($sformatf("%0d solution beats and %0d exchange-out words missing in test_mode", sol_expected, bxo_expected));
+    end
+    ready_gap = 0;
+    sol_queue.delete();
+    bxo_queue.delete();
+    wait_cycles(8);
+    test_mode = 1'b0;
+    wait_cycles(4);
+    reg_expect(ADDR_STATUS, STATUS_DONE, "STATUS after an output in test_mode");
+    load_case("good_small_again", ok);
+    if (!ok) begin
+      return;
+    end
+    expect_outputs(SOLUTION_BEATS, exchange_count);
+    reg_write(ADDR_CTRL, CTRL_START);
+    guard_from = cycle - 1;
+    guard_active = 1'b1;
+    solves++;
+    check_outputs();
+    reg_expect(ADDR_SOLVE_COUNT, 32'(solves), "SOLVE_COUNT after the solve that follows the output in test_mode");
   endtask
 
   // MAIN
@@ -1514,7 +1612,7 @@ module trsv_tb;
       "chains":         run_chains();
       "refill16":       run_refill16();
       "hazards":        run_list('{"hazard_inflight", "hazard_adjacent", "hazard_broadcast", "hazard_late_refill",
-                                          "hazard_prefetch"});
+                                          "hazard_prefetch", "hazard_list_order"});
       "random":         run_list('{"random_1", "random_2", "random_3", "random_4", "random_5", "random_6"});
       "errors":         run_errors();
       "fp":             run_list('{"fp_corners"});
