@@ -22,4 +22,7 @@ tb/trsv_latency_pkg.sv
 tb/trsv_latency_probes.sv
 tb/trsv_reg_host.sv
 tb/trsv_port_checks.sv
+tb/trsv_memory_pkg.sv
+tb/trsv_memory_checks.sv
+tb/trsv_gather_bound.sv
 tb/trsv_tb.sv

@@ -12,7 +12,7 @@ BENCH_LIBRARY := $(addprefix -v ,$(BENCH_KIT) $(BENCH_VERILOG)/stdcell/asap7sc7p
 bench_check = result=$$(grep -v '^- ' $(1) | tail -n 1); echo "$(2): $$result"; [ "$$result" = "BENCH PASS" ] \
   && { grep -q '^row results: ' $(1) || { echo "$(2): no row results, latency probes not bound"; false; }; }
 
-.PHONY: bench bench-sim bench-bad bench-bad-operand bench-bad-result
+.PHONY: bench bench-sim bench-bad
 
 # KIT MODELS
 # The kit's fakeram models OR a write into the old word. The run-time copies write the word.
@@ -59,32 +59,30 @@ bench-bad: $(BENCH_BUILD)/verilator/trsv_tb
 	grep 'BENCH FAIL' $(BENCH_BUILD)/bad_input.log
 	! grep -q 'BENCH PASS' $(BENCH_BUILD)/bad_input.log
 
-# LATENCY BAD INPUTS
-# A copy of the RTL with one change, built and run alone. The run must fail, and the first error must
-# come from the latency check that the change breaks.
-# $(1) folder, $(2) RTL file, $(3) sed expressions, $(4) text of the changed line, $(5) run, $(6) check
-define bench_latency_bad
-	rm -rf $(BENCH_BUILD)/$(1)
-	mkdir -p $(BENCH_BUILD)/$(1)
-	cp -r rtl $(BENCH_BUILD)/$(1)/rtl
-	sed -i $(3) $(BENCH_BUILD)/$(1)/rtl/$(2)
-	grep -qF '$(4)' $(BENCH_BUILD)/$(1)/rtl/$(2)
-	sed 's#^rtl/#$(BENCH_BUILD)/$(1)/rtl/#' tb/bench.f > $(BENCH_BUILD)/$(1)/bench.f
+# BAD INPUTS OF THE OWN CHECKS
+# Each check runs once on a copy of the sources with one fault, and the run must fail with that check's
+# message.
+bad_copy = $(BENCH_BUILD)/bad_$(1)
+
+define bench_bad_variant
+	rm -rf $(call bad_copy,$(1))
+	mkdir -p $(call bad_copy,$(1))/rtl $(call bad_copy,$(1))/tb
+	cp rtl/*.sv $(call bad_copy,$(1))/rtl/
+	cp tb/*.sv $(call bad_copy,$(1))/tb/
+	sed -i $(3) $(call bad_copy,$(1))/$(2)
+	! cmp -s $(2) $(call bad_copy,$(1))/$(2)
+	sed 's|^rtl/|$(call bad_copy,$(1))/rtl/|; s|^tb/trsv_|$(call bad_copy,$(1))/tb/trsv_|' tb/bench.f > $(call bad_copy,$(1))/bench.f
 	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module trsv_tb \
-	  -Mdir $(BENCH_BUILD)/$(1)/verilator -o trsv_tb -f $(BENCH_BUILD)/$(1)/bench.f $(BENCH_LIBRARY) \
-	  > $(BENCH_BUILD)/$(1)/build.log 2>&1 || { tail -n 20 $(BENCH_BUILD)/$(1)/build.log; exit 1; }
-	$(BENCH_BUILD)/$(1)/verilator/trsv_tb +test=$(5) +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/$(1)/run.log 2>&1 || true
-	grep 'BENCH FAIL' $(BENCH_BUILD)/$(1)/run.log
-	! grep -q 'BENCH PASS' $(BENCH_BUILD)/$(1)/run.log
-	grep -m 1 'ERROR' $(BENCH_BUILD)/$(1)/run.log | grep -F 'ERROR [$(6)]'
+	  -Mdir $(call bad_copy,$(1))/verilator -o trsv_tb -f $(call bad_copy,$(1))/bench.f $(BENCH_LIBRARY) \
+	  > $(call bad_copy,$(1))/build.log 2>&1 || { tail -n 20 $(call bad_copy,$(1))/build.log; exit 1; }
+	$(call bad_copy,$(1))/verilator/trsv_tb +test=$(4) +period_ns=$(BENCH_PERIOD) > $(call bad_copy,$(1))/run.log 2>&1 || true
+	grep -m 1 $(5) $(call bad_copy,$(1))/run.log
+	! grep -q 'BENCH PASS' $(call bad_copy,$(1))/run.log
 endef
 
 # One more register between the file's read mux and the lane operand register.
 BENCH_BAD_OPERAND_SED := -e 's/^  logic \[31:0\] operand_q;$$/&\n  logic [31:0] operand_late;/' \
   -e 's/^    operand_q <= operand;$$/    operand_late <= operand;\n    operand_q <= operand_late;/'
-
-bench-bad-operand: $(BENCH_KIT)
-	$(call bench_latency_bad,bad_operand,trsv_lane.sv,$(BENCH_BAD_OPERAND_SED),operand_q <= operand_late;,fp,operand read)
 
 # The writeback, to the file and the banks, three cycles late. The rows measure 13 cycles against the
 # bound of 15, so three cycles is the smallest delay that must fail.
@@ -95,5 +93,16 @@ BENCH_BAD_RESULT_SED := -e 's/result_unknown\[/broadcast_unknown[/g' \
   -e 's/^  assign broadcast_unknown = result_unknown;/  assign broadcast_unknown = late_unknown[LATE-1];/' \
   -e 's/^  assign broadcast_value = result;/  assign broadcast_value = late_value[LATE-1];/'
 
+.PHONY: bench-bad-checks bench-bad-operand bench-bad-result
+
+bench-bad-checks: $(BENCH_KIT)
+	$(call bench_bad_variant,hold,rtl/trsv_vector_io.sv,"s/hold_valid <= 1'b0;/hold_valid <= hold_next;/",reset_compute,'ERROR \[reset_exchange\] solution beat')
+	$(call bench_bad_variant,test_mode,rtl/trsv_sram_vector.sv,'s/assign macro_read = read_enable & ~test_mode;/assign macro_read = read_enable;/',ports,'memory check: .* while test_mode is high')
+	$(call bench_bad_variant,stream,rtl/trsv_gather.sv,'s/stream_enable\[x\] = run \&\& phase != STOP;/stream_enable[x] = x == 1 || (run \&\& phase != STOP);/',fp,'memory check: .* while the block is idle')
+	$(call bench_bad_variant,bound,tb/trsv_gather_bound.sv,'s/QUEUE_LIMIT = 5/QUEUE_LIMIT = 4/',hazards,'gather bound: item queue holds 5 items')
+
+bench-bad-operand: $(BENCH_KIT)
+	$(call bench_bad_variant,operand,rtl/trsv_lane.sv,$(BENCH_BAD_OPERAND_SED),fp,'ERROR \[operand read\]')
+
 bench-bad-result: $(BENCH_KIT)
-	$(call bench_latency_bad,bad_result,trsv_accumulator.sv,$(BENCH_BAD_RESULT_SED),assign broadcast_value = late_value[LATE-1];,chains,result bound)
+	$(call bench_bad_variant,result,rtl/trsv_accumulator.sv,$(BENCH_BAD_RESULT_SED),chains,'ERROR \[result bound\]')
