@@ -50,6 +50,8 @@
     "top": "trsv_tb",
     "files": [
       "tb/trsv_latency_pkg.sv",
+      "tb/trsv_memory_pkg.sv",
+      "tb/trsv_idle_monitor.sv",
       "tb/trsv_reg_host.sv",
       "tb/trsv_port_checks.sv",
       "tb/trsv_tb.sv"

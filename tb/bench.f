@@ -17,12 +17,16 @@ rtl/trsv_sram_vector.sv
 rtl/trsv_sync.sv
 rtl/trsv_vector_io.sv
 rtl/trsv.sv
+tb/models/trsv_memory_quiet.sv
+tb/models/fakeram_256x128.sv
+tb/models/fakeram_256x64.sv
+tb/models/fakeram7_256x32.sv
 tb/models/fakeregfile_128x64.sv
 tb/trsv_latency_pkg.sv
 tb/trsv_latency_probes.sv
 tb/trsv_reg_host.sv
 tb/trsv_port_checks.sv
 tb/trsv_memory_pkg.sv
-tb/trsv_memory_checks.sv
+tb/trsv_idle_monitor.sv
 tb/trsv_gather_bound.sv
 tb/trsv_tb.sv

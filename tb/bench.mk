@@ -4,8 +4,9 @@ BENCH_PERIOD := 0.833
 BENCH_RUNS := workload chains refill16 hazards random errors fp backpressure reset_compute reset_register ports
 BENCH_SOURCES := $(shell cat tb/bench.f)
 BENCH_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
-BENCH_KIT := $(addprefix $(BENCH_BUILD)/kit/,fakeram_256x128.v fakeram_256x64.v fakeram7_256x32.v)
-BENCH_LIBRARY := $(addprefix -v ,$(BENCH_KIT) $(BENCH_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v)
+# Own models of the memory macros, with the enable checks, for every simulation of the block
+MEMORY_MODELS := tb/trsv_memory_pkg.sv tb/models/trsv_memory_quiet.sv $(addprefix tb/models/,fakeram_256x128.sv fakeram_256x64.sv fakeram7_256x32.sv fakeregfile_128x64.sv)
+BENCH_LIBRARY := -v $(BENCH_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # A run passes when the last line it prints, apart from the simulator's own report, is BENCH PASS. On the
 # RTL it must also have measured its rows, which shows that the latency probes were bound.
@@ -14,15 +15,8 @@ bench_check = result=$$(grep -v '^- ' $(1) | tail -n 1); echo "$(2): $$result"; 
 
 .PHONY: bench bench-sim bench-bad
 
-# KIT MODELS
-# The kit's fakeram models OR a write into the old word. The run-time copies write the word.
-$(BENCH_KIT): $(BENCH_BUILD)/kit/%.v: $(BENCH_VERILOG)/%.v
-	mkdir -p $(@D)
-	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
-	grep -q 'mem\[addr_in\] <= wd_in;' $@
-
 # VERILATOR
-$(BENCH_BUILD)/verilator/trsv_tb: tb/bench.f $(BENCH_SOURCES) $(BENCH_KIT)
+$(BENCH_BUILD)/verilator/trsv_tb: tb/bench.f $(BENCH_SOURCES)
 	mkdir -p $(BENCH_BUILD)
 	$(VERILATOR) --binary --timing -j $(BENCH_JOBS) -Wno-fatal --timescale 1ns/1ps --top-module trsv_tb \
 	  -Mdir $(BENCH_BUILD)/verilator -o trsv_tb -f tb/bench.f $(BENCH_LIBRARY) > $(BENCH_BUILD)/verilator_build.log 2>&1 \
@@ -38,7 +32,7 @@ bench: $(BENCH_BUILD)/verilator/trsv_tb
 	[ $$failed -eq 0 ]
 
 # SIMULATOR
-bench-sim: $(BENCH_KIT)
+bench-sim:
 	mkdir -p $(BENCH_BUILD)/sim_runs
 	failed=0; \
 	for run in $(BENCH_RUNS); do \
@@ -95,14 +89,14 @@ BENCH_BAD_RESULT_SED := -e 's/result_unknown\[/broadcast_unknown[/g' \
 
 .PHONY: bench-bad-checks bench-bad-operand bench-bad-result
 
-bench-bad-checks: $(BENCH_KIT)
+bench-bad-checks:
 	$(call bench_bad_variant,hold,rtl/trsv_vector_io.sv,"s/hold_valid <= 1'b0;/hold_valid <= hold_next;/",reset_compute,'ERROR \[reset_exchange\] solution beat')
 	$(call bench_bad_variant,test_mode,rtl/trsv_sram_vector.sv,'s/assign macro_read = read_enable & ~test_mode;/assign macro_read = read_enable;/',ports,'memory check: .* while test_mode is high')
 	$(call bench_bad_variant,stream,rtl/trsv_gather.sv,'s/stream_enable\[x\] = run \&\& phase != STOP;/stream_enable[x] = x == 1 || (run \&\& phase != STOP);/',fp,'memory check: .* while the block is idle')
 	$(call bench_bad_variant,bound,tb/trsv_gather_bound.sv,'s/QUEUE_LIMIT = 5/QUEUE_LIMIT = 4/',hazards,'gather bound: item queue holds 5 items')
 
-bench-bad-operand: $(BENCH_KIT)
+bench-bad-operand:
 	$(call bench_bad_variant,operand,rtl/trsv_lane.sv,$(BENCH_BAD_OPERAND_SED),fp,'ERROR \[operand read\]')
 
-bench-bad-result: $(BENCH_KIT)
+bench-bad-result:
 	$(call bench_bad_variant,result,rtl/trsv_accumulator.sv,$(BENCH_BAD_RESULT_SED),chains,'ERROR \[result bound\]')

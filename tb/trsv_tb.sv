@@ -129,6 +129,19 @@ module trsv_tb;
     .reg_rdata (reg_rdata)
   );
 
+  trsv_idle_monitor idle_monitor (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .test_mode (test_mode),
+    .fl_valid  (fl_valid),
+    .fl_ready  (fl_ready),
+    .rhs_valid (rhs_valid),
+    .rhs_ready (rhs_ready),
+    .bxi_valid (bxi_valid),
+    .sol_valid (sol_valid),
+    .bxo_valid (bxo_valid)
+  );
+
   trsv_port_checks checks (
     .clk       (clk),
     .rst_n     (rst_n),

@@ -27,4 +27,9 @@ module fakeregfile_128x64 (
     end
   end
 
+  trsv_memory_quiet u_quiet (
+    .clk    (rclk),
+    .enable ({ren_in, wen_in})
+  );
+
 endmodule

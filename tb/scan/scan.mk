@@ -4,7 +4,7 @@ SCAN_CHAINS ?= build/views/scan_chains.txt
 SCAN_BAD_CHAIN ?= 7
 SCAN_KIT_CELLS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
 SCAN_CELLS := $(addprefix $(SCAN_BUILD)/cells/asap7_,L.v R.v SL.v)
-SCAN_MODELS := tb/models/fakeregfile_128x64.sv $(addprefix -v ,$(BENCH_KIT) $(SCAN_CELLS))
+SCAN_MODELS := $(MEMORY_MODELS) $(addprefix -v ,$(SCAN_CELLS))
 
 # Writes the chain words from description $(1) into folder $(2) and shifts every chain of the netlist.
 scan_run = mkdir -p $(2) \
@@ -22,7 +22,7 @@ $(SCAN_CELLS): $(SCAN_BUILD)/cells/asap7_%.v: $(SCAN_KIT_CELLS)
 	grep -q '^module SDFHx1_ASAP7_75t_$* ' $@
 
 # SHIFT
-scan-sim: $(SCAN_CELLS) $(BENCH_KIT)
+scan-sim: $(SCAN_CELLS)
 	test -s $(SCAN_NETLIST)
 	test -s $(SCAN_CHAINS)
 	$(call scan_run,$(SCAN_CHAINS),$(SCAN_BUILD)/good) || { tail -n 20 $(SCAN_BUILD)/good/run.log; exit 1; }
@@ -32,7 +32,7 @@ scan-sim: $(SCAN_CELLS) $(BENCH_KIT)
 # BAD INPUT
 # A chain that loses its first flop, with the length and inversion that follow, must fail the shift. A length
 # changed alone must be refused before the run.
-scan-sim-bad: $(SCAN_CELLS) $(BENCH_KIT)
+scan-sim-bad: $(SCAN_CELLS)
 	test -s $(SCAN_CHAINS)
 	rm -rf $(SCAN_BUILD)/bad $(SCAN_BUILD)/bad_length
 	mkdir -p $(SCAN_BUILD)/bad $(SCAN_BUILD)/bad_length

@@ -1,7 +1,7 @@
 XPROP_BUILD := build/xprop
 XPROP_NETLISTS ?= synth $(LAST_STAGE)
 XPROP_RTL := $(filter rtl/%,$(BENCH_SOURCES))
-XPROP_MODELS := tb/models/fakeregfile_128x64.sv $(addprefix -v ,$(BENCH_KIT))
+XPROP_MODELS := $(MEMORY_MODELS)
 XPROP_CLOCK_GATE := -v $(BENCH_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XPROP_BAD_RTL := $(XPROP_BUILD)/bad_rtl/trsv_vector_io.sv
 
@@ -13,7 +13,7 @@ xprop_log = > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
 xprop-sim: xprop-sim-rtl $(addprefix xprop-sim-,$(XPROP_NETLISTS))
 
 # RTL
-xprop-sim-rtl: $(BENCH_KIT)
+xprop-sim-rtl:
 	mkdir -p $(XPROP_BUILD)
 	$(call simulate_capped,trsv_xprop_tb,tb/xprop/trsv_xprop_tb.sv $(XPROP_RTL) $(XPROP_MODELS) $(XPROP_CLOCK_GATE)) \
 	  $(call xprop_log,$(XPROP_BUILD)/rtl.log)
@@ -22,7 +22,7 @@ xprop-sim-rtl: $(BENCH_KIT)
 
 # NETLISTS
 # Each runs on the netlist that its stage of the flow left, which must exist.
-$(addprefix xprop-sim-,$(XPROP_NETLISTS)): xprop-sim-%: $(SCAN_CELLS) $(BENCH_KIT)
+$(addprefix xprop-sim-,$(XPROP_NETLISTS)): xprop-sim-%: $(SCAN_CELLS)
 	mkdir -p $(XPROP_BUILD)
 	test -s build/$*/trsv.v
 	$(call simulate_netlist,trsv_xprop_tb,tb/xprop/trsv_xprop_tb.sv build/$*/trsv.v $(XPROP_MODELS) \
@@ -32,7 +32,7 @@ $(addprefix xprop-sim-,$(XPROP_NETLISTS)): xprop-sim-%: $(SCAN_CELLS) $(BENCH_KI
 
 # BAD INPUT
 # A copy of the RTL in which sol_last loses its reset must fail.
-xprop-sim-bad: $(BENCH_KIT)
+xprop-sim-bad:
 	mkdir -p $(dir $(XPROP_BAD_RTL))
 	sed '/^      sol_last <= 1.b0;$$/d' rtl/trsv_vector_io.sv > $(XPROP_BAD_RTL)
 	! cmp -s rtl/trsv_vector_io.sv $(XPROP_BAD_RTL)

@@ -1,0 +1,19 @@
+// Check that a memory macro stays disabled in test mode and while the block is idle.
+module trsv_memory_quiet (
+  input logic       clk,
+  input logic [1:0] enable
+);
+
+  // The bench drives its inputs at the falling edge, so the enables are sampled just after it, as the
+  // macro's next rising edge will take them.
+  always @(negedge clk) begin
+    #0.1;
+    if (trsv_memory_pkg::test_mode === 1'b1 && enable !== 2'b00) begin
+      $fatal(1, "memory check: %m enabled (%b) while test_mode is high", enable);
+    end
+    if (trsv_memory_pkg::idle === 1'b1 && enable !== 2'b00) begin
+      $fatal(1, "memory check: %m enabled (%b) while the block is idle", enable);
+    end
+  end
+
+endmodule
