@@ -30,6 +30,32 @@ name = "fakeram7_256x32"
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
+# RELEASED VIEWS
+# What the chip's top level reads, committed in views/ by make release-views.
+[[rebuilt]]
+committed = "views/trsv.lef"
+built = "build/views/trsv.lef"
+
+[[rebuilt]]
+committed = "views/trsv_slow.lib"
+built = "build/views/trsv_slow.lib"
+
+[[rebuilt]]
+committed = "views/trsv_fast.lib"
+built = "build/views/trsv_fast.lib"
+
+[[rebuilt]]
+committed = "views/trsv_func.sdc"
+built = "build/views/trsv_func.sdc"
+
+[[rebuilt]]
+committed = "views/trsv_shift.sdc"
+built = "build/views/trsv_shift.sdc"
+
+[[rebuilt]]
+committed = "views/scan_chains.txt"
+built = "build/views/scan_chains.txt"
+
 # CROSSINGS
 [[crossing]]
 scheme = "reset"
