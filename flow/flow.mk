@@ -244,3 +244,26 @@ check-route-bad:
 	@python3 flow/check_route.py --drc tests/cases/route_drc_short.rpt --summary tests/cases/route_summary_negative.txt \
 	    --pending tests/cases/route_pending.txt > build/flow/check_route_listed.txt
 	@echo "check-route-bad: the check failed on a router short and a negative slack, as it must"
+
+# VIEW READING
+# The committed views read as the top level reads them: the abstract and each Liberty model around one
+# instance of the block, and each mode's constraints on the routed netlist with its parasitics. A session
+# that stops, or a warning once the views are being read, fails the target.
+VIEW_READ_DIR = build/views/read
+VIEW_READS = model_slow model_fast constraints_slow_func constraints_fast_func constraints_slow_shift constraints_fast_shift
+
+.PHONY: read-views
+
+read-views: $(foreach read,$(VIEW_READS),$(VIEW_READ_DIR)/$(read).txt)
+	@cat $^ | grep '^read-views: '
+
+$(VIEW_READ_DIR)/%.txt: build/$(LAST_STAGE)/trsv.v build/$(LAST_STAGE)/trsv.spef tests/cases/views_top.v flow/read_views.tcl \
+        $(addprefix views/,$(RELEASED_VIEWS))
+	@mkdir -p $(@D)
+	@echo "read-views: $*"
+	@set -- $(subst _, ,$*); VIEW_READ=$$1 CORNERS=$$2 VIEW_MODE=$$3 \
+	    READ_NETLIST=build/$(LAST_STAGE)/trsv.v READ_SPEF=build/$(LAST_STAGE)/trsv.spef \
+	    openroad -no_splash -exit flow/read_views.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@! sed -n '/^read-views: reading/,$$p' $@.log | grep -E '^\[(ERROR|WARNING) ' | grep -v STA-1010
+	@sed -n 's/^Warning: There \(are\|is\) /read-views: $* check_setup finds /p' $@.log >> $@.log
+	@mv $@.log $@
