@@ -38,6 +38,19 @@ proc port_slack {from_or_to ports delay_type} {
     return $worst
 }
 
+# Latest requirement of a group's setup arcs or clock-to-output arcs: the capturing clock's period less the
+# slack, with every delay outside the block at zero. Empty where no path is timed.
+proc port_arc {from_or_to ports} {
+    set worst ""
+    foreach path [find_timing_paths $from_or_to $ports -path_delay max -group_path_count 1] {
+        set arc [expr {[get_property [get_property $path endpoint_clock] period] - [get_property $path slack]}]
+        if {$worst eq "" || $arc > $worst} {
+            set worst $arc
+        }
+    }
+    return $worst
+}
+
 # A figure in ps, "none" where no path was timed.
 proc figure {value} {
     return [expr {$value eq "" ? "none" : [format %.1f $value]}]
@@ -139,11 +152,12 @@ if {$read eq "model"} {
     create_clock -name clk -period 833 [get_ports clk]
     create_clock -name reg_clk -period 10000 [get_ports reg_clk]
     set_propagated_clock [all_clocks]
-    set register_side [get_ports {reg_* scan_in[15] scan_out[15]}]
+    set register_inputs [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_rst_n scan_in[15]}]
+    set register_outputs [get_ports {reg_ack reg_rdata[*] scan_out[15]}]
     set compute_inputs {}
     set compute_outputs {}
     foreach port [get_ports *] {
-        if {[get_full_name $port] in {clk reg_clk} || $port in $register_side} {
+        if {[get_full_name $port] in {clk reg_clk} || $port in $register_inputs || $port in $register_outputs} {
             continue
         }
         if {[get_property $port direction] eq "input"} {
@@ -154,37 +168,31 @@ if {$read eq "model"} {
     }
     set_input_delay 0 -clock clk $compute_inputs
     set_output_delay 0 -clock clk $compute_outputs
-    set_input_delay 0 -clock reg_clk [get_ports {reg_req reg_we reg_addr[*] reg_wdata[*] reg_rst_n scan_in[15]}]
-    set_output_delay 0 -clock reg_clk [get_ports {reg_ack reg_rdata[*] scan_out[15]}]
+    set_input_delay 0 -clock reg_clk $register_inputs
+    set_output_delay 0 -clock reg_clk $register_outputs
     set_load 5 [all_outputs]
 
     # ARCS BY GROUP
+    # Clock pins and asynchronous resets have no port budget.
     foreach {group pattern} $groups {
-        set inputs [group_ports $pattern input]
-        set outputs [group_ports $pattern output]
-        set inputs [lsearch -all -inline -not -exact $inputs [get_ports clk]]
-        set inputs [lsearch -all -inline -not -exact $inputs [get_ports reg_clk]]
-        foreach direction {inputs outputs} {
-            set ports [set $direction]
+        if {$group eq "clocks_and_resets"} {
+            continue
+        }
+        foreach {direction from_or_to} {input -from output -to} {
+            set ports [group_ports $pattern $direction]
             if {$ports eq ""} {
                 continue
             }
-            set from_or_to [expr {$direction eq "inputs" ? "-from" : "-to"}]
-            set setup [port_slack $from_or_to $ports max]
+            set late [port_arc $from_or_to $ports]
             set hold [port_slack $from_or_to $ports min]
-            if {$setup eq ""} {
-                say [format "model %s %-17s %-7s %3d ports, no timed arc" $corner $group $direction [llength $ports]]
-                continue
-            }
-            set period [expr {[string match reg_* [get_full_name [lindex $ports 0]]] ? 10000 : 833}]
-            set late [expr {$period - $setup}]
-            if {$direction eq "inputs"} {
-                set early [expr {$hold eq "" ? "" : -$hold}]
-                say [format "model %s %-17s %-7s %3d ports, setup %s ps, hold %s ps" $corner $group \
-                    $direction [llength $ports] [figure $late] [figure $early]]
+            if {$late eq ""} {
+                say [format "model %s %-17s %-6s %3d ports, no timed arc" $corner $group $direction [llength $ports]]
+            } elseif {$direction eq "input"} {
+                say [format "model %s %-17s %-6s %3d ports, setup %s ps, hold %s ps" $corner $group $direction \
+                    [llength $ports] [figure $late] [figure [expr {$hold eq "" ? "" : -$hold}]]]
             } else {
-                say [format "model %s %-17s %-7s %3d ports, clock to output %s to %s ps" $corner $group \
-                    $direction [llength $ports] [figure $hold] [figure $late]]
+                say [format "model %s %-17s %-6s %3d ports, clock to output %s to %s ps" $corner $group $direction \
+                    [llength $ports] [figure $hold] [figure $late]]
             }
         }
     }
