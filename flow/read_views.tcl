@@ -15,11 +15,19 @@ set groups {
     test              {^(scan_|test_mode)}
 }
 
-proc group_ports {pattern direction} {
+proc port_group {name} {
+    foreach {group pattern} $::groups {
+        if {[regexp $pattern $name]} {
+            return $group
+        }
+    }
+    return other
+}
+
+proc group_ports {group direction} {
     set ports {}
     foreach port [get_ports -quiet *] {
-        set name [get_full_name $port]
-        if {[regexp $pattern $name] && [get_property $port direction] eq $direction} {
+        if {[port_group [get_full_name $port]] eq $group && [get_property $port direction] eq $direction} {
             lappend ports $port
         }
     }
@@ -103,14 +111,7 @@ if {$read eq "model"} {
                     set edge north
                     set along [list $x0 $x1]
                 }
-                set group other
-                foreach {candidate pattern} $groups {
-                    if {[regexp $pattern $name]} {
-                        set group $candidate
-                        break
-                    }
-                }
-                dict lappend spans "$group $edge $layer" {*}$along
+                dict lappend spans "[port_group $name] $edge $layer" {*}$along
             }
         }
     }
@@ -174,12 +175,12 @@ if {$read eq "model"} {
 
     # ARCS BY GROUP
     # Clock pins and asynchronous resets have no port budget.
-    foreach {group pattern} $groups {
+    foreach group [dict keys $groups] {
         if {$group eq "clocks_and_resets"} {
             continue
         }
         foreach {direction from_or_to} {input -from output -to} {
-            set ports [group_ports $pattern $direction]
+            set ports [group_ports $group $direction]
             if {$ports eq ""} {
                 continue
             }
@@ -197,16 +198,20 @@ if {$read eq "model"} {
         }
     }
 
-    # SAMPLE PATHS, AS READ AND UNDER THE TOP'S DERATES
+    # SAMPLE PATHS, AS READ, UNDER THE TOP'S DERATES AND WITH IDEAL CLOCKS
     # The clock-to-output arcs hold the corner's delays without the block's derates, while the setup and hold
-    # arcs hold them, so the top's own 5% on cell delays applies to the first kind only.
-    foreach derates {none top} {
-        if {$derates eq "top"} {
+    # arcs hold them, so the top's own 5% on cell delays applies to the first kind only. The last reading shows
+    # the block's insertion delay taken back out of the arcs.
+    foreach reading {"as read" "top derates" "ideal clocks"} {
+        if {$reading eq "top derates"} {
             set_timing_derate -early 0.95
             set_timing_derate -late 1.05
         }
-        say [format "model %s derates %s, sol_data\[0\] clock to output %s to %s ps, bxi_data\[0\] setup %s ps, hold %s ps" \
-            $corner $derates [figure [port_slack -to [get_ports {sol_data[0]}] min]] \
+        if {$reading eq "ideal clocks"} {
+            unset_propagated_clock [all_clocks]
+        }
+        say [format "model %s %s, sol_data\[0\] clock to output %s to %s ps, bxi_data\[0\] setup %s ps, hold %s ps" \
+            $corner $reading [figure [port_slack -to [get_ports {sol_data[0]}] min]] \
             [figure [expr {833 - [port_slack -to [get_ports {sol_data[0]}] max]}]] \
             [figure [expr {833 - [port_slack -from [get_ports {bxi_data[0]}] max]}]] \
             [figure [expr {-[port_slack -from [get_ports {bxi_data[0]}] min]}]]]
@@ -236,9 +241,9 @@ if {$read eq "model"} {
     read_sdc views/trsv_$mode.sdc
     check_setup -verbose
 
-    foreach {group pattern} $groups {
+    foreach group [dict keys $groups] {
         foreach {direction from_or_to} {input -from output -to} {
-            set ports [group_ports $pattern $direction]
+            set ports [group_ports $group $direction]
             if {$ports eq ""} {
                 continue
             }
@@ -252,6 +257,7 @@ if {$read eq "model"} {
                 $group $direction [llength $ports] [figure $setup] [figure $hold]]
         }
     }
+
     # SAMPLE PATHS
     report_checks -to [get_ports {sol_data[0]}] -path_delay min_max -format end -digits 2
     report_checks -from [get_ports {bxi_data[0]}] -path_delay min_max -format end -digits 2
