@@ -1,8 +1,9 @@
 SIGNOFF ?= signoff
 CI_JOBS ?= 8
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-# Unrouted nets, illegal macros and unconnected supplies on the routed layout
-CI_LAYOUT_CHECKS ?= routing,macros,grid
+# Unrouted nets, illegal macros and unconnected supplies on the routed layout, and the committed views
+# against the ones just built
+CI_LAYOUT_CHECKS ?= routing,macros,grid,rebuilt
 
 .PHONY: ci
 
@@ -36,15 +37,15 @@ ci:
 
 # SIGN-OFF
 # The layout to GDS and the hand-off views, the project's own checks of what sign-off does not measure, and
-# the whole sign-off run, recorded into runs/signoff.csv. Stages whose inputs have not changed are kept, so
-# a clean rebuild needs an empty build folder. SIGNOFF OPEN (exit 0) means every miss is listed in
-# signoff/pending; only SIGNOFF PASS is signed off.
+# the whole sign-off run with the release bars, recorded into runs/signoff.csv. Stages whose inputs have not
+# changed are kept, so a clean rebuild needs an empty build folder. At a release no item may be open, so
+# anything that misses fails the run; only SIGNOFF PASS is signed off.
 .PHONY: signoff own-checks
 
 own-checks:
-	$(MAKE) check-floorplan check-final check-route scan-sim xprop-sim equivalence
+	$(MAKE) check-floorplan check-final check-route bench scan-sim xprop-sim equivalence
 
 signoff:
 	$(MAKE) views picture
 	$(MAKE) own-checks
-	$(SIGNOFF) run signoff/trsv.toml -j $(CI_JOBS) --record
+	$(SIGNOFF) run signoff/trsv.toml -j $(CI_JOBS) --record --release

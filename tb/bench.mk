@@ -8,9 +8,11 @@ BENCH_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
 MEMORY_MODELS := tb/trsv_memory_pkg.sv tb/models/trsv_memory_quiet.sv $(addprefix tb/models/,fakeram_256x128.sv fakeram_256x64.sv fakeram7_256x32.sv fakeregfile_128x64.sv)
 BENCH_LIBRARY := -v $(BENCH_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-# A run passes when the last line it prints, apart from the simulator's own report, is BENCH PASS. On the
-# RTL it must also have measured its rows, which shows that the latency probes were bound.
-bench_check = result=$$(grep -v '^- ' $(1) | tail -n 1); echo "$(2): $$result"; [ "$$result" = "BENCH PASS" ] \
+# A run passes when the last line it prints, apart from the simulator's own report, is BENCH PASS.
+bench_check = result=$$(grep -v '^- ' $(1) | tail -n 1); echo "$(2): $$result"; [ "$$result" = "BENCH PASS" ]
+
+# A bench run on the RTL must also have measured its rows, which shows that the latency probes were bound.
+bench_rtl_check = $(call bench_check,$(1),$(2)) \
   && { grep -q '^row results: ' $(1) || { echo "$(2): no row results, latency probes not bound"; false; }; }
 
 .PHONY: bench bench-sim bench-bad
@@ -27,7 +29,7 @@ bench: $(BENCH_BUILD)/verilator/trsv_tb
 	failed=0; \
 	for run in $(BENCH_RUNS); do \
 	  $< +test=$$run +period_ns=$(BENCH_PERIOD) > $(BENCH_BUILD)/verilator_runs/$$run.log 2>&1; \
-	  { $(call bench_check,$(BENCH_BUILD)/verilator_runs/$$run.log,$$run); } || failed=$$((failed + 1)); \
+	  { $(call bench_rtl_check,$(BENCH_BUILD)/verilator_runs/$$run.log,$$run); } || failed=$$((failed + 1)); \
 	done; \
 	[ $$failed -eq 0 ]
 
@@ -38,7 +40,7 @@ bench-sim:
 	for run in $(BENCH_RUNS); do \
 	  $(call simulate,trsv_tb,--timescale 1ns/1ps -f tb/bench.f $(BENCH_LIBRARY) +test=$$run +period_ns=$(BENCH_PERIOD)) \
 	    > $(BENCH_BUILD)/sim_runs/$$run.log 2>&1; \
-	  { $(call bench_check,$(BENCH_BUILD)/sim_runs/$$run.log,$$run); } || failed=$$((failed + 1)); \
+	  { $(call bench_rtl_check,$(BENCH_BUILD)/sim_runs/$$run.log,$$run); } || failed=$$((failed + 1)); \
 	done; \
 	[ $$failed -eq 0 ]
 
