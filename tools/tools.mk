@@ -16,6 +16,9 @@ slow_liberty = $(foreach tag,$(1),$(foreach group,$(LIBERTY_GROUPS),\
 SYNTH = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_VT="$(SYNTH_VT)" SYNTH_LIBERTY="$(strip $(call slow_liberty,$(SYNTH_VT)))" MACROS="$(MACROS)" THREADS=$(THREADS) \
         $(GATESYN) tools/synth.tcl
 PNR = $(LAYPNR) -exit -no_splash -threads $(THREADS)
+# Warnings that the view reading passes: STA-9716 names the model's pins without a timing arc, which are the
+# 22 constant exchange-out bits bxo_data[63:42].
+VIEW_READ_IGNORED = STA-9716
 # The router's tree builder spends skew on timing unless this bounds it (ps).
 CTS_OPTIONS = -max_skew 30
 # The ECO's hold repair pads only the ends under its margin. By default laypnr also pads ends that meet
