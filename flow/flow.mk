@@ -248,7 +248,8 @@ check-route-bad:
 # VIEW READING
 # The committed views read as the top level reads them: the abstract and each Liberty model around one
 # instance of the block, and each mode's constraints on the routed netlist with its parasitics. A session
-# that stops, or a warning once the views are being read, fails the target.
+# that stops, or a warning once the views are being read other than those of VIEW_READ_IGNORED, fails the
+# target.
 VIEW_READ_DIR = build/views/read
 VIEW_READS = model_slow model_fast constraints_slow_func constraints_fast_func constraints_slow_shift constraints_fast_shift
 
@@ -263,7 +264,7 @@ $(VIEW_READ_DIR)/%.txt: build/$(LAST_STAGE)/trsv.v build/$(LAST_STAGE)/trsv.spef
 	@echo "read-views: $*"
 	@set -- $(subst _, ,$*); VIEW_READ=$$1 CORNERS=$$2 VIEW_MODE=$$3 \
 	    READ_NETLIST=build/$(LAST_STAGE)/trsv.v READ_SPEF=build/$(LAST_STAGE)/trsv.spef \
-	    openroad -no_splash -exit flow/read_views.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
-	@! sed -n '/^read-views: reading/,$$p' $@.log | grep -E '^\[(ERROR|WARNING) ' | grep -v STA-1010
+	    $(PNR) flow/read_views.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
+	@! sed -n '/^read-views: reading/,$$p' $@.log | grep -E '^\[(ERROR|WARNING) ' | grep -v -E '$(VIEW_READ_IGNORED)'
 	@sed -n 's/^Warning: There \(are\|is\) /read-views: $* check_setup finds /p' $@.log >> $@.log
 	@mv $@.log $@

@@ -77,3 +77,37 @@ at FF) is on a test input. The four unconstrained endpoints of the functional mo
 the reset synchronizers, whose inputs carry a maximum delay and no input delay.
 
 Not run: a whole sign-off run on this commit, and any top-level timing or route.
+
+Second reading, in the router's timer
+-------------------------------------
+
+``make read-views`` was moved from OpenROAD to the router's timer, which reads the same OpenROAD commands,
+and run again on the same layout and views. The model readings were identical, line for line. The SDC
+readings on the routed netlist moved by up to 31 ps on the output groups, and the shift mode is now timed
+through the clock gates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reading
+     - OpenROAD
+     - Router's timer
+   * - Functional, SS: worst setup and hold slack (ps)
+     - 15.2 and 3.1
+     - 15.0 and 3.1
+   * - Functional, FF: worst setup and hold slack (ps)
+     - 147.5 and 1.4
+     - 143.3 and 1.4
+   * - Shift, SS: worst setup and hold slack (ps)
+     - 79.5 and 30.9
+     - 81.1 and 3.1
+   * - Shift, FF: worst setup and hold slack (ps)
+     - 434.9 and 11.6
+     - 434.7 and 1.4
+   * - Unconstrained endpoints, each mode and corner
+     - 4 (functional), 8,905 (shift)
+     - 45
+
+The 45 endpoints are the 22 ignored exchange bits, the 19 write-data bits that no register uses and the first
+stages of the four reset synchronizers. The router's reading warns once that the 22 constant exchange-out
+bits have no timing arc in the models, which the format intends, and the target passes that warning alone.

@@ -16,3 +16,4 @@ r14,2026-12-21,eco,15.0,0.0,12.0,0,0,26079,67535
 r15,2026-12-21,signoff,21.4,0.0,8.1,0,0,26079,67535
 r16,2026-12-21,signoff,21.4,0.0,8.1,0,0,26079,67535
 r17,2026-12-21,views,15.2,0.0,1.4,,,26079,67535
+r18,2026-12-21,function,,,,,,,
