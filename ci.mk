@@ -37,10 +37,11 @@ ci:
 
 # SIGN-OFF
 # The layout to GDS and the hand-off views, the project's own checks of what sign-off does not measure, and
-# the whole sign-off run with the release bars, recorded into runs/signoff.csv. Stages whose inputs have not
-# changed are kept, so a clean rebuild needs an empty build folder. At a release no item may be open, so
-# anything that misses fails the run; only SIGNOFF PASS is signed off.
-.PHONY: signoff own-checks
+# the whole sign-off run with the release bars. Stages whose inputs have not changed are kept, so a clean
+# rebuild needs an empty build folder. At a release no item may be open, and the main figures must lie
+# within 2% of runs/signoff.csv, so anything that misses fails the run; only SIGNOFF PASS is signed off.
+# A change that moves those figures is recorded first by make signoff-record, in a whole run of its own.
+.PHONY: signoff signoff-record own-checks
 
 own-checks:
 	$(MAKE) check-floorplan check-final check-route bench scan-sim xprop-sim equivalence
@@ -48,4 +49,8 @@ own-checks:
 signoff:
 	$(MAKE) views picture
 	$(MAKE) own-checks
-	$(SIGNOFF) run signoff/trsv.toml -j $(CI_JOBS) --record --release
+	$(SIGNOFF) run signoff/trsv.toml -j $(CI_JOBS) --release
+
+signoff-record:
+	$(MAKE) views picture
+	$(SIGNOFF) run signoff/trsv.toml -j $(CI_JOBS) --record
