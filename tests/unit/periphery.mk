@@ -2,7 +2,6 @@ PERIPHERY_BUILD := build/rtl_periphery
 PERIPHERY_JOBS ?= 2
 ASAP7_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
 PERIPHERY_CELLS := $(ASAP7_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-PERIPHERY_KIT := $(addprefix $(PERIPHERY_BUILD)/kit/,fakeram_256x128.v fakeram_256x64.v fakeram7_256x32.v)
 PERIPHERY_LINT_FLAGS := -Wall --timescale 1ps/1ps -Wno-SPECIFYIGN tests/unit/periphery.vlt
 
 # Output goes to the log, which is shown only when the step fails.
@@ -13,10 +12,9 @@ PERIPHERY_SOURCES_regport := rtl/trsv_regport.sv rtl/trsv_csr.sv rtl/trsv_sync.s
 PERIPHERY_SOURCES_csr := rtl/trsv_csr.sv rtl/trsv_sync.sv
 PERIPHERY_SOURCES_factor_load := rtl/trsv_factor_load.sv rtl/trsv_sync.sv
 PERIPHERY_SOURCES_vector_io := rtl/trsv_vector_io.sv rtl/trsv_sram_vector.sv rtl/trsv_clock_gate.sv \
-  rtl/trsv_sync.sv tb/models/fakeregfile_128x64.sv $(PERIPHERY_CELLS)
+  rtl/trsv_sync.sv $(MEMORY_MODELS) $(PERIPHERY_CELLS)
 PERIPHERY_SOURCES_sram := rtl/trsv_sram_value.sv rtl/trsv_sram_index.sv rtl/trsv_sram_block.sv \
-  rtl/trsv_sram_vector.sv rtl/trsv_clock_gate.sv tb/models/fakeregfile_128x64.sv $(PERIPHERY_KIT) \
-  $(PERIPHERY_CELLS)
+  rtl/trsv_sram_vector.sv rtl/trsv_clock_gate.sv $(MEMORY_MODELS) $(PERIPHERY_CELLS)
 
 PERIPHERY_BENCHES := regport factor_load vector_io sram
 PERIPHERY_UNITS := regport csr factor_load vector_io
@@ -30,13 +28,6 @@ periphery-test: periphery-lint $(PERIPHERY_SIM_RUNS) $(PERIPHERY_VERILATOR_RUNS)
 
 periphery-lint: $(PERIPHERY_LINT_RUNS)
 
-# KIT MODELS
-# The kit's fakeram models OR a write into the old word. The run-time copies write the word.
-$(PERIPHERY_KIT): $(PERIPHERY_BUILD)/kit/%.v: $(ASAP7_VERILOG)/%.v
-	mkdir -p $(@D)
-	sed 's/mem\[addr_in\] <= (wd_in) | (mem\[addr_in\]);/mem[addr_in] <= wd_in;/' $< > $@
-	grep -q 'mem\[addr_in\] <= wd_in;' $@
-
 # LINT
 $(addprefix periphery-lint-,$(PERIPHERY_UNITS)): periphery-lint-%:
 	mkdir -p $(PERIPHERY_BUILD)
@@ -44,7 +35,7 @@ $(addprefix periphery-lint-,$(PERIPHERY_UNITS)): periphery-lint-%:
 	  $(call periphery_log,$(PERIPHERY_BUILD)/lint_verilator_$*.log)
 	$(call lint_simulate,trsv_$*,$(PERIPHERY_SOURCES_$*)) $(call periphery_log,$(PERIPHERY_BUILD)/lint_sim_$*.log)
 
-periphery-lint-sram: $(PERIPHERY_KIT)
+periphery-lint-sram:
 	mkdir -p $(PERIPHERY_BUILD)
 	for unit in value index block vector; do \
 	  $(VERILATOR) --lint-only $(PERIPHERY_LINT_FLAGS) --top-module trsv_sram_$$unit $(PERIPHERY_SOURCES_sram) \
@@ -52,14 +43,14 @@ periphery-lint-sram: $(PERIPHERY_KIT)
 	done
 
 # SIMULATOR
-$(PERIPHERY_SIM_RUNS): periphery-sim-%: $(PERIPHERY_KIT)
+$(PERIPHERY_SIM_RUNS): periphery-sim-%:
 	mkdir -p $(PERIPHERY_BUILD)
 	$(call simulate,trsv_$*_tb,tb/unit/trsv_$*_tb.sv $(PERIPHERY_SOURCES_$*)) \
 	  $(call periphery_log,$(PERIPHERY_BUILD)/sim_$*.log)
 	grep 'BENCH PASS' $(PERIPHERY_BUILD)/sim_$*.log
 
 # VERILATOR
-$(PERIPHERY_VERILATOR_RUNS): periphery-verilator-%: $(PERIPHERY_KIT)
+$(PERIPHERY_VERILATOR_RUNS): periphery-verilator-%:
 	mkdir -p $(PERIPHERY_BUILD)
 	$(VERILATOR) --binary --timing --assert -j $(PERIPHERY_JOBS) --timescale 1ps/1ps -Wno-SPECIFYIGN \
 	  --top-module trsv_$*_tb -Mdir $(PERIPHERY_BUILD)/verilator_$* -o trsv_$*_tb tests/unit/periphery.vlt \
