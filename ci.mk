@@ -5,7 +5,12 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 # against the ones just built
 CI_LAYOUT_CHECKS ?= routing,macros,grid,rebuilt
 
-.PHONY: ci
+.PHONY: ci ci-unit ci-layout
+
+ci-unit: model-test fp-test periphery-test bench
+
+ci-layout:
+	$(SIGNOFF) run signoff/trsv.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_JOBS) --out build/signoff/ci_layout
 
 # Each step runs as its own make call and stops the run when it fails. Wall times go to build/ci/times.txt.
 define ci_step
@@ -21,18 +26,14 @@ ci:
 
 	# FUNCTION
 	$(call ci_step,function,$(SIGNOFF) run signoff/trsv.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci)
-	$(call ci_step,unit,$(MAKE) model-test fp-test periphery-test bench)
 	$(call ci_step,bad-inputs,$(MAKE) check-floorplan-bad check-route-bad)
 
 	# FLOW AT FULL SIZE
-	$(call ci_step,flow,$(MAKE) views)
+	# The unit tests run beside the flow, and the netlist checks beside the layout checks, two jobs at a time.
+	$(call ci_step,flow-and-unit,$(MAKE) -j 2 views ci-unit)
 	$(call ci_step,flow-checks,$(MAKE) check-floorplan check-final check-route)
-	$(call ci_step,layout,$(SIGNOFF) run signoff/trsv.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_JOBS) --out build/signoff/ci_layout)
+	$(call ci_step,layout-and-netlist,$(MAKE) -j 2 ci-layout equivalence scan-sim xprop-sim)
 	$(call ci_step,early,$(SIGNOFF) run signoff/trsv.toml --early build/place/trsv.def -j $(CI_JOBS) --out build/signoff/ci_early)
-
-	# NETLIST
-	$(call ci_step,equivalence,$(MAKE) equivalence)
-	$(call ci_step,netlist-simulation,$(MAKE) scan-sim xprop-sim)
 	@echo "ci: passed"
 
 # SIGN-OFF
