@@ -17,3 +17,5 @@ r15,2026-12-21,signoff,21.4,0.0,8.1,0,0,26079,67535
 r16,2026-12-21,signoff,21.4,0.0,8.1,0,0,26079,67535
 r17,2026-12-21,views,15.2,0.0,1.4,,,26079,67535
 r18,2026-12-21,function,,,,,,,
+r19,2026-12-21,release,21.4,0.0,8.1,0,0,26079,67535
+r20,2026-12-21,release,21.4,0.0,8.1,0,0,26079,67535

@@ -1,0 +1,106 @@
+r19: first release run from a fresh clone
+=========================================
+
+A fresh clone of the release commit 21e06b3, with an empty build folder, ran ``make signoff``. The flow
+rebuilt synthesis, floorplan, scan, placement, clock tree, routing, fill and the hold ECO, then the hand-off
+views, the GDS and the picture. The synthesized netlist, the routed DEF and the six released views came out
+identical, byte for byte, to those of the main checkout (the r14 layout), so ``doc/layout.png`` and the
+integration notes still show this layout. Every own check passed:
+
+- ``check-floorplan`` and ``check-final``, 15 of 15 each, and ``check-route``;
+- ``make bench``, 11 of 11 runs with the latency probes;
+- ``make scan-sim`` (16 chains) and ``make xprop-sim`` (RTL, synthesized and routed netlists);
+- ``make equivalence``, exit 0 in 25 s.
+
+Sign-off ran with the release bars (``signoff run signoff/trsv.toml -j 8 --release``), which open nothing
+and compare the main figures with the record of r16 in ``runs/signoff.csv``. The whole ``make signoff`` took
+63 minutes::
+
+   PASS  rebuilt      6 of 6 items passed, 2 s
+   PASS  slack        36 of 36 items passed, 588 s
+         setup/func/SS: 0.021407 ns, u_accumulator.u_add.y[26]$_DFF_P_/QN to u_accumulator.u_add.s1_sum[17]$_DFF_P_/D
+         hold/func/FF:  0.008143 ns, rhs_data[57] to u_vector_io.rhs_pin_data[57]$_DFF_P_/D
+   PASS  ir           2 of 2 items passed, 1442 s
+         drop/VDD: 2.0464 % (at most 3), 14.3 mV at u_vector_io.g_bank[2].u_memory.u_macro
+         drop/VSS: 2.1604 % (at most 3), 15.1 mV at u_vector_io.g_bank[2].u_memory.u_macro
+   PASS  mutants      2 of 2 items passed, 2313 s
+           note: survivor 23 (all): rtl/trsv_gather.sv:612: u_gather.q_entry[3] stuck at 0 (Yosys's $dff, pin Q, bit 3 of 6)
+   PASS  clocks       16 of 16 items passed, 3304 s
+         port_skew/func/SS/clk: 0.020239 ns (at most 0.04165), mean 0.2565; 0 of 586 port registers over
+   PASS  goals        4 of 4 items passed, 0 s
+         die_area_um2/min: 40956 (at least 40956)
+         die_area_um2/max: 40956 (at most 40957)
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS trsv: 30 passed; not applicable: frozen, antenna, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r16
+     - r19
+   * - Setup slack, SS (ps)
+     - +21.4
+     - +21.4
+   * - Hold slack, FF and SS (ps)
+     - +8.1 and +18.6
+     - +8.1 and +18.6
+   * - IR drop, VDD and VSS
+     - 2.05% and 2.16%
+     - 2.05% and 2.16%
+   * - Power, TT (mW)
+     - 154.7
+     - 154.7
+   * - Mutants caught, all and control
+     - 90% and 95%
+     - 96.7% and 100%
+   * - Lines and branches covered
+     - 99.5% and 99.2%
+     - 99.5% and 99.2%
+   * - Checks passed
+     - 28
+     - 30 (rebuilt and record now apply)
+
+Not run: ``make read-views`` and ``make equivalence-bad``, which are not part of ``make signoff``. Both ran
+on the same layout in the main checkout (r17 and the tool layer's log excerpts).
+
+CI on the same commit
+---------------------
+
+``.ci/run`` on a fresh clone of 21e06b3 failed in its unit step, after the function step had passed (255 s)::
+
+   %Error-MODMISSING: tb/models/fakeregfile_128x64.sv:30:3: Cannot find file containing module: 'trsv_memory_quiet'
+   make[1]: *** [tests/unit/periphery.mk:43: periphery-lint-vector_io] Error 1
+   ci: unit failed after 54 s
+
+The vector-bank model gained its enable check in 77517ee, and the periphery unit tests read that model without
+the check's module and package. No input of ``make signoff`` reads those tests, which is why the release run
+passed. Commit a8171f6 gives the periphery tests the project's memory models. CI on a fresh clone of a8171f6
+then passed, but in 30.8 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+   * - function
+     - 232
+   * - unit (model, FP, periphery and ``make bench``)
+     - 234
+   * - bad-inputs
+     - 2
+   * - flow
+     - 407
+   * - flow-checks
+     - 48
+   * - layout (routing, macros, grid, rebuilt)
+     - 606
+   * - early
+     - 279
+   * - equivalence
+     - 35
+   * - netlist-simulation
+     - 4
+
+Commit 3e81980 runs the unit tests beside the flow, and the equivalence job and the netlist simulations
+beside the layout checks, two jobs at a time. The release was run again on it (r20).
