@@ -1,5 +1,5 @@
 r18: latency checks, directed cases and mutant tests
-===================================================
+====================================================
 
 The testbench now shows both latency bounds of the requirements on every row, has directed cases for review
 rows S5 and S6, and catches three of the four mutants that survived r15. The RTL and the layout are unchanged.
