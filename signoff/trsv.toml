@@ -19,15 +19,15 @@ sdc = ["constraints/trsv_shift.sdc"]
 # MACROS
 [[macro]]
 name = "fakeram_256x128"
-model = ["tb/models/trsv_memory_quiet.sv", "tb/models/fakeram_256x128.sv"]
+model = ["tb/models/trsv_memory_quiet.sv", "tb/models/trsv_single_port_model.sv", "tb/models/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram_256x64"
-model = ["tb/models/trsv_memory_quiet.sv", "tb/models/fakeram_256x64.sv"]
+model = ["tb/models/trsv_memory_quiet.sv", "tb/models/trsv_single_port_model.sv", "tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
-model = ["tb/models/trsv_memory_quiet.sv", "tb/models/fakeram7_256x32.sv"]
+model = ["tb/models/trsv_memory_quiet.sv", "tb/models/trsv_single_port_model.sv", "tb/models/fakeram7_256x32.sv"]
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -18,6 +18,7 @@ rtl/trsv_sync.sv
 rtl/trsv_vector_io.sv
 rtl/trsv.sv
 tb/models/trsv_memory_quiet.sv
+tb/models/trsv_single_port_model.sv
 tb/models/fakeram_256x128.sv
 tb/models/fakeram_256x64.sv
 tb/models/fakeram7_256x32.sv

@@ -5,7 +5,7 @@ BENCH_RUNS := workload chains refill16 hazards random errors fp backpressure res
 BENCH_SOURCES := $(shell cat tb/bench.f)
 BENCH_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
 # Own models of the memory macros, with the enable checks, for every simulation of the block
-MEMORY_MODELS := tb/trsv_memory_pkg.sv tb/models/trsv_memory_quiet.sv $(addprefix tb/models/,fakeram_256x128.sv fakeram_256x64.sv fakeram7_256x32.sv fakeregfile_128x64.sv)
+MEMORY_MODELS := tb/trsv_memory_pkg.sv tb/models/trsv_memory_quiet.sv tb/models/trsv_single_port_model.sv $(addprefix tb/models/,fakeram_256x128.sv fakeram_256x64.sv fakeram7_256x32.sv fakeregfile_128x64.sv)
 BENCH_LIBRARY := -v $(BENCH_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
 # A run passes when the last line it prints, apart from the simulator's own report, is BENCH PASS.

@@ -856,6 +856,15 @@ module trsv_tb;
     solves++;
   endtask
 
+  // START IN PLACE
+  // CTRL.START on what the memories hold, with the output counted from the edge before the write.
+  task automatic start_in_place();
+    reg_write(ADDR_CTRL, CTRL_START);
+    guard_from = cycle - 1;
+    guard_active = 1'b1;
+    solves++;
+  endtask
+
   task automatic check_outputs_body();
     int waited = 0;
     int wrong = 0;
@@ -1258,10 +1267,7 @@ module trsv_tb;
     release_compute_reset(24);
     wait_cycles(8);
     expect_outputs(SOLUTION_BEATS, 0);
-    reg_write(ADDR_CTRL, CTRL_START);
-    guard_from = cycle - 1;
-    guard_active = 1'b1;
-    solves++;
+    start_in_place();
     check_outputs();
     reg_expect(ADDR_STATUS, STATUS_DONE, "STATUS after the solve that reads the banks back");
     reg_expect(ADDR_SOLVE_COUNT, 32'(solves), "SOLVE_COUNT after the solve that reads the banks back");
@@ -1469,10 +1475,7 @@ module trsv_tb;
     send_rhs_with_exchange();
     expect_outputs(SOLUTION_BEATS, exchange_count);
     sol_hold = 1'b1;
-    reg_write(ADDR_CTRL, CTRL_START);
-    guard_from = cycle - 1;
-    guard_active = 1'b1;
-    solves++;
+    start_in_place();
 
     // WRITES DURING THE SOLVE
     // The output is held back, so every access below meets the solve or its output.
@@ -1535,10 +1538,7 @@ module trsv_tb;
     test_mode = 1'b0;
     wait_cycles(4);
     expect_outputs(SOLUTION_BEATS, exchange_count);
-    reg_write(ADDR_CTRL, CTRL_START);
-    guard_from = cycle - 1;
-    guard_active = 1'b1;
-    solves++;
+    start_in_place();
     check_outputs();
     reg_expect(ADDR_STATUS, STATUS_DONE, "STATUS after the solve that follows test_mode");
     reg_expect(ADDR_SOLVE_COUNT, 32'(solves), "SOLVE_COUNT after test_mode");
@@ -1584,10 +1584,7 @@ module trsv_tb;
       return;
     end
     expect_outputs(SOLUTION_BEATS, exchange_count);
-    reg_write(ADDR_CTRL, CTRL_START);
-    guard_from = cycle - 1;
-    guard_active = 1'b1;
-    solves++;
+    start_in_place();
     check_outputs();
     reg_expect(ADDR_SOLVE_COUNT, 32'(solves), "SOLVE_COUNT after the solve that follows the output in test_mode");
   endtask

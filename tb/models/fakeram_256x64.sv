@@ -8,24 +8,6 @@ module fakeram_256x64 (
   input  logic        ce_in
 );
 
-  logic [63:0] memory [256];
-
-  // READ AND WRITE, OLD WORD ON A WRITE
-  // A cycle without ce_in leaves the read data unknown, as on the macro.
-  always_ff @(posedge clk) begin
-    if (ce_in) begin
-      if (we_in) begin
-        memory[addr_in] <= wd_in;
-      end
-      rd_out <= memory[addr_in];
-    end else begin
-      rd_out <= 'x;
-    end
-  end
-
-  trsv_memory_quiet u_quiet (
-    .clk    (clk),
-    .enable ({ce_in, 1'b0})
-  );
+  trsv_single_port_model #(.BITS(64)) u_model (.*);
 
 endmodule
