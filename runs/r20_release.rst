@@ -96,3 +96,12 @@ Its first ten minutes ran beside the last timing checks of the release run, whic
 
 Not run in this release run: ``make read-views`` and ``make equivalence-bad``, which are not part of ``make
 signoff``. Both ran on the same layout in the main checkout (r17 and the tool layer's log excerpts).
+
+After the release
+-----------------
+
+Commit 1943bbe, after the release, moved the three single-port memory models onto one shared model body and gave
+the bench one task for a start on what the memories hold. Neither changes what a run does. On that commit
+sign-off's design, bench, coverage, gatesim and mutants checks passed with the same figures (lines 99.5%,
+branches 99.2%, mutants 96.7% and 100%, survivor 23 alone), and ``make bench``, ``make bench-bad-checks``
+and ``make periphery-test`` passed. The whole release run was not repeated on it.
