@@ -105,3 +105,6 @@ the bench one task for a start on what the memories hold. Neither changes what a
 sign-off's design, bench, coverage, gatesim and mutants checks passed with the same figures (lines 99.5%,
 branches 99.2%, mutants 96.7% and 100%, survivor 23 alone), and ``make bench``, ``make bench-bad-checks``
 and ``make periphery-test`` passed. The whole release run was not repeated on it.
+
+``.ci/run`` then passed on a fresh clone of 558d2a4, the README commit after it, in 23.2 minutes (function
+202 s, flow and unit tests 407 s, flow checks 40 s, layout and netlist checks 468 s, early 274 s).
