@@ -163,7 +163,7 @@ Addresses count 32-bit words. Unmapped addresses read as zero and ignore writes.
    * - 0x002
      - STATUS
      - R
-     - [0] BUSY (solve or output under way). [1] SOLVING. [2] DONE, the last solve sent its output. [3] ERROR. [6:4] ERROR_CODE.
+     - [0] BUSY (solve or output under way). [1] SOLVING. [2] DONE, the last solve sent its output. [3] ERROR. [6:4] ERROR_CODE. [7] OVERRUN, the last solve ran past DEADLINE.
    * - 0x003
      - LOAD
      - RW
@@ -188,12 +188,20 @@ Addresses count 32-bit words. Unmapped addresses read as zero and ignore writes.
      - BX_COUNT
      - RW
      - [5:0] Entries of the exchange list that are sent, 0 to 32. A larger value is taken as 32.
+   * - 0x009
+     - DEADLINE
+     - RW
+     - [15:0] Budget of a solve in the cycles that SOLVE_CYCLES counts. 0 turns the deadline monitor off.
+   * - 0x00A
+     - OVERRUN_COUNT
+     - R
+     - [15:0] Solves that overran since reset, stopping at 0xFFFF.
    * - 0x040 to 0x05F
      - BX_LIST
      - RW
      - [9:0] Unknown of each exchange-list entry.
 
-A START write or an AUTO_START beat sets STATUS.BUSY and SOLVING in the next cycle. The core starts five cycles after it, once every transfer accepted before the readies fell has reached its memory. STATUS.DONE, ERROR and ERROR_CODE clear when a solve starts. The counters hold their values until the next solve starts, and ERROR_BEAT until the next error. Register reset values are zero apart from ID.
+A START write or an AUTO_START beat sets STATUS.BUSY and SOLVING in the next cycle. The core starts five cycles after it, once every transfer accepted before the readies fell has reached its memory. STATUS.DONE, ERROR, ERROR_CODE and OVERRUN clear when a solve starts. The specification's Deadline monitor section gives the cycle at which OVERRUN is set. The counters hold their values until the next solve starts, and ERROR_BEAT until the next error. Register reset values are zero apart from ID.
 
 Order and contention
 --------------------
@@ -204,7 +212,7 @@ Order and contention
    * - Case
      - Outcome
    * - Register write during a solve or its output
-     - START is ignored. AUTO_START takes effect for the next ``rhs_last``. LOAD is written. BX_COUNT and BX_LIST writes are ignored. Reads return current values.
+     - START is ignored. AUTO_START takes effect for the next ``rhs_last``. LOAD is written. DEADLINE is written and applies to the solve under way from the next cycle. BX_COUNT and BX_LIST writes are ignored. Reads return current values.
    * - START written while AUTO_START starts a solve in the same cycle
      - One solve starts.
    * - Factor load, right-hand side or exchange in during a solve or its output
