@@ -316,11 +316,11 @@ Deadline monitor
 
 The chip's scheduler gives each solve a budget in DEADLINE and learns from STATUS.OVERRUN and OVERRUN_COUNT whether it was kept, without reading SOLVE_CYCLES after every solve. The monitor only reports. A solve that overruns goes on to its end, and the watchdog stays the only abort.
 
-The budget is counted as SOLVE_CYCLES counts, in cycles of the solving state, from the cycle in which the core starts to the one in which the last writeback reaches its bank. The five cycles between the start request and the core's start, and the output that follows, are not counted. Let n be the number of solving cycles before a given one. A solving cycle with a nonzero DEADLINE and n at or above DEADLINE sets OVERRUN at its closing edge and adds one to OVERRUN_COUNT, which stops at 0xFFFF. OVERRUN stays set until the next solve starts, so a solve is counted once. A solve of L cycles (SOLVE_CYCLES reads L after it) therefore overruns exactly when DEADLINE is below L. With DEADLINE equal to L it meets its budget, and with DEADLINE at L - 1 OVERRUN is set at the edge that closes its last cycle. DEADLINE at 0 turns the monitor off.
+The budget is counted as SOLVE_CYCLES counts, in cycles of the solving state, from the cycle in which the core starts to the one in which the last writeback reaches its bank. The five cycles between the start request and the core's start, and the output that follows, are not counted. Let n be the number of solving cycles before a given one. A solving cycle with a nonzero DEADLINE and n at or above DEADLINE sets OVERRUN at its closing edge, and OVERRUN_COUNT, which stops at 0xFFFF, counts one more at the next edge. OVERRUN stays set until the next solve starts, so a solve is counted once. A solve of L cycles (SOLVE_CYCLES reads L after it) therefore overruns exactly when DEADLINE is below L. With DEADLINE equal to L it meets its budget, and with DEADLINE at L - 1 OVERRUN is set at the edge that closes its last cycle. DEADLINE at 0 turns the monitor off.
 
 DEADLINE is compared as it stands in each cycle. A write during a solve applies from the cycle after the write takes effect on the compute side, for the rest of that solve. A value at or below the cycles already counted sets OVERRUN at the edge that closes the next solving cycle, and a write of 0 stops the monitor without clearing OVERRUN.
 
-A solve that ends with an error keeps OVERRUN and the count as they stand at its last solving cycle, which can itself be the one that sets them. ``rst_n`` clears DEADLINE, OVERRUN and OVERRUN_COUNT with the other compute-side registers, and ``reg_rst_n`` alone leaves them as they are.
+A solve that ends with an error keeps OVERRUN, and its count still steps where its last solving cycle is the one that sets OVERRUN. ``rst_n`` clears DEADLINE, OVERRUN and OVERRUN_COUNT with the other compute-side registers, and ``reg_rst_n`` alone leaves them as they are.
 
 Clocks, resets and modes
 ------------------------

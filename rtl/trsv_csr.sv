@@ -228,9 +228,11 @@ module trsv_csr (
   // DEADLINE, the solve has overrun: OVERRUN is set and the count of overrunning solves steps once. A
   // solve of L cycles therefore overruns when DEADLINE is below L. The monitor only reports; the solve
   // goes on. DEADLINE is compared as it stands in each cycle, so a write during a solve applies from
-  // the next cycle.
+  // the next cycle. The count steps one edge after OVERRUN is set, which keeps the compare and the
+  // incrementer in separate cycles.
   logic [15:0] deadline;
   logic        overrun;
+  logic        overrun_step;
   logic [15:0] overrun_count;
   logic        overrun_now;
 
@@ -248,6 +250,7 @@ module trsv_csr (
   always_ff @(posedge clk) begin
     if (!rst_clk_n) begin
       overrun <= 1'b0;
+      overrun_step <= 1'b0;
       overrun_count <= '0;
     end else begin
       if (go) begin
@@ -255,7 +258,8 @@ module trsv_csr (
       end else if (overrun_now) begin
         overrun <= 1'b1;
       end
-      if (overrun_now && overrun_count != 16'hFFFF) begin
+      overrun_step <= overrun_now;
+      if (overrun_step && overrun_count != 16'hFFFF) begin
         overrun_count <= overrun_count + 16'd1;
       end
     end
@@ -359,8 +363,8 @@ module trsv_csr (
     @(posedge clk) start |=> !start
   );
 
-  overrun_count_steps_only_as_overrun_rises: assert property (
-    @(posedge clk) disable iff (!rst_clk_n) $changed(overrun_count) |-> $rose(overrun)
+  overrun_count_steps_only_after_overrun_sets: assert property (
+    @(posedge clk) disable iff (!rst_clk_n) $changed(overrun_count) |-> $past(overrun_now)
   );
 
 endmodule
