@@ -21,7 +21,7 @@ Rows R1 to R10 come from the plan's design review, which worked concrete cases t
      - A refill item that waits for a row's bank write misses the 15-cycle bound, and one already inside the bank macro when the row's mark issues lands stale and not pending.
      - serious
      - Items never wait. They are tracked from bank read to file write, marks and broadcasts match them at every stage, and a marked item is written pending.
-     - Case hazard_inflight. The refill chains in test=chains. The result bound, checked on every row of every run.
+     - Case hazard_inflight. The refill chains in test=chains. The result bound, and the bank write in the row's writeback cycle, both checked on every row of every run (bad inputs make bench-bad-result and make bench-bad-bank).
    * - R3
      - A consumer in the beat after its producer, across a window switch, reads the old value, also when its entry is refilled in that cycle.
      - serious

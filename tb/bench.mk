@@ -89,7 +89,16 @@ BENCH_BAD_RESULT_SED := -e 's/result_unknown\[/broadcast_unknown[/g' \
   -e 's/^  assign broadcast_unknown = result_unknown;/  assign broadcast_unknown = late_unknown[LATE-1];/' \
   -e 's/^  assign broadcast_value = result;/  assign broadcast_value = late_value[LATE-1];/'
 
-.PHONY: bench-bad-checks bench-bad-operand bench-bad-result
+# The bank write alone, three cycles late, while the file takes the result on time.
+BENCH_LATE_BANK_WRITE := 3
+BENCH_BAD_BANK_SED := -e 's/^  logic \[31:0\] result;$$/&\n  localparam int LATE = $(BENCH_LATE_BANK_WRITE);\n  logic [3:0] early_enable;\n  logic [6:0] early_address;\n  logic [63:0] early_data;\n  logic [63:0] early_mask;\n  logic [3:0] late_enable [LATE];\n  logic [6:0] late_address [LATE];\n  logic [63:0] late_data [LATE];\n  logic [63:0] late_mask [LATE];/' \
+  -e 's/bank_write_enable\[b\] = broadcast_valid/early_enable[b] = broadcast_valid/' \
+  -e 's/^  assign bank_write_address = /  assign early_address = /' \
+  -e 's/^  assign bank_write_data = /  assign early_data = /' \
+  -e 's/^  assign bank_write_mask = /  assign early_mask = /' \
+  -e 's/^endmodule$$/  always_ff @(posedge clk) begin\n    late_enable[0] <= early_enable;\n    late_address[0] <= early_address;\n    late_data[0] <= early_data;\n    late_mask[0] <= early_mask;\n    for (int s = 1; s < LATE; s++) begin\n      late_enable[s] <= late_enable[s - 1];\n      late_address[s] <= late_address[s - 1];\n      late_data[s] <= late_data[s - 1];\n      late_mask[s] <= late_mask[s - 1];\n    end\n  end\n\n  assign bank_write_enable = late_enable[LATE-1];\n  assign bank_write_address = late_address[LATE-1];\n  assign bank_write_data = late_data[LATE-1];\n  assign bank_write_mask = late_mask[LATE-1];\n\nendmodule/'
+
+.PHONY: bench-bad-checks bench-bad-operand bench-bad-result bench-bad-bank
 
 bench-bad-checks:
 	$(call bench_bad_variant,hold,rtl/trsv_vector_io.sv,"s/hold_valid <= 1'b0;/hold_valid <= hold_next;/",reset_compute,'ERROR \[reset_exchange\] solution beat')
@@ -102,3 +111,6 @@ bench-bad-operand:
 
 bench-bad-result:
 	$(call bench_bad_variant,result,rtl/trsv_accumulator.sv,$(BENCH_BAD_RESULT_SED),chains,'ERROR \[result bound\]')
+
+bench-bad-bank:
+	$(call bench_bad_variant,bank,rtl/trsv_accumulator.sv,$(BENCH_BAD_BANK_SED),chains,'ERROR \[bank write\]')

@@ -2,17 +2,19 @@ SCAN_BUILD := build/scan_sim
 SCAN_NETLIST ?= build/$(LAST_STAGE)/trsv.v
 SCAN_CHAINS ?= build/views/scan_chains.txt
 SCAN_BAD_CHAIN ?= 7
+SCAN_BAD_MEMORY ?= u_vector_io.g_bank[0].u_memory.u_macro
+SCAN_BAD_ENABLE ?= wen_in
 SCAN_KIT_CELLS := $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
 SCAN_CELLS := $(addprefix $(SCAN_BUILD)/cells/asap7_,L.v R.v SL.v)
 SCAN_MODELS := $(MEMORY_MODELS) $(addprefix -v ,$(SCAN_CELLS))
 
-# Writes the chain words from description $(1) into folder $(2) and shifts every chain of the netlist.
+# Writes the chain words from description $(1) into folder $(2) and shifts every chain of netlist $(3).
 scan_run = mkdir -p $(2) \
   && tclsh tb/scan/chain_params.tcl $(1) $(2)/chains.hex \
-  && $(call simulate_netlist,trsv_scan_tb,tb/scan/trsv_scan_tb.sv $(SCAN_NETLIST) $(SCAN_MODELS) \
+  && $(call simulate_netlist,trsv_scan_tb,tb/scan/trsv_scan_tb.sv $(3) $(SCAN_MODELS) \
        +chains=$(2)/chains.hex) > $(2)/run.log 2>&1
 
-.PHONY: scan-sim scan-sim-bad
+.PHONY: scan-sim scan-sim-bad scan-sim-bad-enable
 
 # CELL MODELS
 # The kit has models of the RVT cells only. The LVT and SLVT copies rename them, as their logic is the same.
@@ -25,7 +27,7 @@ $(SCAN_CELLS): $(SCAN_BUILD)/cells/asap7_%.v: $(SCAN_KIT_CELLS)
 scan-sim: $(SCAN_CELLS)
 	test -s $(SCAN_NETLIST)
 	test -s $(SCAN_CHAINS)
-	$(call scan_run,$(SCAN_CHAINS),$(SCAN_BUILD)/good) || { tail -n 20 $(SCAN_BUILD)/good/run.log; exit 1; }
+	$(call scan_run,$(SCAN_CHAINS),$(SCAN_BUILD)/good,$(SCAN_NETLIST)) || { tail -n 20 $(SCAN_BUILD)/good/run.log; exit 1; }
 	grep '^chain ' $(SCAN_BUILD)/good/run.log
 	$(call bench_check,$(SCAN_BUILD)/good/run.log,scan-sim)
 
@@ -38,9 +40,22 @@ scan-sim-bad: $(SCAN_CELLS)
 	mkdir -p $(SCAN_BUILD)/bad $(SCAN_BUILD)/bad_length
 	awk -v chain=$(SCAN_BAD_CHAIN) -v drop=1 -f tb/scan/shorten_chain.awk $(SCAN_CHAINS) > $(SCAN_BUILD)/bad/scan_chains.txt
 	! cmp -s $(SCAN_CHAINS) $(SCAN_BUILD)/bad/scan_chains.txt
-	$(call scan_run,$(SCAN_BUILD)/bad/scan_chains.txt,$(SCAN_BUILD)/bad) || true
+	$(call scan_run,$(SCAN_BUILD)/bad/scan_chains.txt,$(SCAN_BUILD)/bad,$(SCAN_NETLIST)) || true
 	grep '^chain $(SCAN_BAD_CHAIN) ' $(SCAN_BUILD)/bad/run.log
 	grep 'BENCH FAIL' $(SCAN_BUILD)/bad/run.log
 	! grep -q 'BENCH PASS' $(SCAN_BUILD)/bad/run.log
 	awk -v chain=$(SCAN_BAD_CHAIN) -v drop=0 -f tb/scan/shorten_chain.awk $(SCAN_CHAINS) > $(SCAN_BUILD)/bad_length/scan_chains.txt
 	! tclsh tb/scan/chain_params.tcl $(SCAN_BUILD)/bad_length/scan_chains.txt $(SCAN_BUILD)/bad_length/chains.hex
+
+# One macro enable without its test_mode gating: the gate's test_mode inputs take their functional value in
+# a copy of the netlist, and the memory check must stop the shift.
+scan-sim-bad-enable: $(SCAN_CELLS)
+	test -s $(SCAN_NETLIST)
+	test -s $(SCAN_CHAINS)
+	rm -rf $(SCAN_BUILD)/bad_enable
+	mkdir -p $(SCAN_BUILD)/bad_enable
+	tclsh tb/scan/ungate_enable.tcl $(SCAN_NETLIST) '$(SCAN_BAD_MEMORY)' $(SCAN_BAD_ENABLE) $(SCAN_BUILD)/bad_enable/trsv.v
+	! cmp -s $(SCAN_NETLIST) $(SCAN_BUILD)/bad_enable/trsv.v
+	$(call scan_run,$(SCAN_CHAINS),$(SCAN_BUILD)/bad_enable,$(SCAN_BUILD)/bad_enable/trsv.v) || true
+	grep -m 1 'memory check: .* while test_mode is high' $(SCAN_BUILD)/bad_enable/run.log
+	! grep -q 'BENCH PASS' $(SCAN_BUILD)/bad_enable/run.log

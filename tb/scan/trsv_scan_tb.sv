@@ -76,6 +76,12 @@ module trsv_scan_tb;
     scan_in = '0;
   end
 
+  // The memory models fail the run on any macro enable while their copy of test_mode is high, which is
+  // the whole shift.
+  always_comb begin
+    trsv_memory_pkg::test_mode = test_mode;
+  end
+
   // CHAIN DESCRIPTION
   logic [31:0] description [CHAINS];
   int          length [CHAINS];

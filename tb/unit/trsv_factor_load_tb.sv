@@ -242,6 +242,65 @@ module trsv_factor_load_tb;
     end
   endtask
 
+  // TRANSFERS AS THE RESET TAKES HOLD
+  // A word is offered at every edge from edge 0 on, into index memory 2 from word 0, and rst_n falls just
+  // after edge 3. The synchronized reset takes hold at E, the third edge after that. The word taken at E-2
+  // reaches its memory at E. The word taken at E-1 is in the write register at E, and the word taken at E
+  // in the pin register, and the reset clears both.
+  localparam int FALL_EDGE = 3;
+  localparam int HOLD_EDGE = FALL_EDGE + 3;
+  localparam int HOLD_EDGES = HOLD_EDGE + 3;
+
+  task automatic reset_hold_case();
+    logic [127:0] word [HOLD_EDGES];
+    logic [63:0]  old_word [HOLD_EDGES];
+    bit           taken [HOLD_EDGES];
+    bit           ready [HOLD_EDGES];
+
+    write_load(2'd1, 11'd512);
+    for (int address = 0; address < HOLD_EDGES; address++) begin
+      old_word[address] = index_memory[2][address];
+    end
+
+    manual = 1'b1;
+    fl_valid = 1'b1;
+    for (int edge_number = 0; edge_number < HOLD_EDGES; edge_number++) begin
+      word[edge_number] = {4{32'hC0DE_0000 | 32'(edge_number)}};
+      fl_data = word[edge_number];
+      @(posedge clk);
+      ready[edge_number] = fl_ready;
+      taken[edge_number] = fl_valid && fl_ready;
+      #1;
+      if (edge_number == FALL_EDGE) begin
+        rst_n = 1'b0;
+      end
+    end
+    fl_valid = 1'b0;
+    manual = 1'b0;
+    clk_cycles(4);
+    rst_n = 1'b1;
+    clk_cycles(6);
+
+    // Edge E is the last with fl_ready high, and every word up to it is taken at once.
+    for (int edge_number = 0; edge_number < HOLD_EDGES; edge_number++) begin
+      check(taken[edge_number] == (edge_number <= HOLD_EDGE) && ready[edge_number] == (edge_number <= HOLD_EDGE),
+            $sformatf("reset hold: fl_ready %b at edge %0d, expected high up to edge %0d", ready[edge_number],
+                      edge_number, HOLD_EDGE));
+    end
+
+    // The word taken at edge n belongs in index memory 2, word n.
+    for (int edge_number = 0; edge_number <= HOLD_EDGE - 2; edge_number++) begin
+      check(index_memory[2][edge_number] === word[edge_number][63:0],
+            $sformatf("reset hold: word taken %0d edges before E did not reach its memory", HOLD_EDGE - edge_number));
+    end
+    check(index_memory[2][HOLD_EDGE - 1] === old_word[HOLD_EDGE - 1],
+          "reset hold: word taken at the edge before E reached its memory");
+    check(index_memory[2][HOLD_EDGE] === old_word[HOLD_EDGE], "reset hold: word taken at E reached its memory");
+    for (int address = HOLD_EDGE + 1; address < HOLD_EDGES; address++) begin
+      check(index_memory[2][address] === old_word[address], $sformatf("reset hold: index memory 2 word %0d written", address));
+    end
+  endtask
+
   initial begin
     int cycles;
     int transfers_before;
@@ -326,6 +385,9 @@ module trsv_factor_load_tb;
     check(transfers == transfers_before + 1 && load_pointer == 11'd1, "first transfer after rst_n not taken once");
     write_load(2'd1, 11'd0);
     send(1024, 100);
+    compare();
+
+    reset_hold_case();
     compare();
 
     $display("%0d transfers, %0d in region 3", transfers, ignored);

@@ -57,3 +57,21 @@ $(PERIPHERY_VERILATOR_RUNS): periphery-verilator-%:
 	  tb/unit/trsv_$*_tb.sv $(PERIPHERY_SOURCES_$*) $(call periphery_log,$(PERIPHERY_BUILD)/verilator_build_$*.log)
 	$(PERIPHERY_BUILD)/verilator_$*/trsv_$*_tb $(call periphery_log,$(PERIPHERY_BUILD)/verilator_$*.log)
 	grep 'BENCH PASS' $(PERIPHERY_BUILD)/verilator_$*.log
+
+# BAD INPUT
+# A copy of the factor-load unit whose write registers ignore the reset, so the word taken at the edge
+# before the reset takes hold is still written, must fail the reset-hold case.
+PERIPHERY_BAD_FACTOR_LOAD := $(PERIPHERY_BUILD)/bad_factor_load
+
+.PHONY: periphery-bad-factor-load
+
+periphery-bad-factor-load:
+	rm -rf $(PERIPHERY_BAD_FACTOR_LOAD)
+	mkdir -p $(PERIPHERY_BAD_FACTOR_LOAD)
+	sed '/^  \/\/ WRITE REGISTERS$$/,/^  end$$/s/if (!rst_clk_n) begin/if (0) begin/' rtl/trsv_factor_load.sv \
+	  > $(PERIPHERY_BAD_FACTOR_LOAD)/trsv_factor_load.sv
+	! cmp -s rtl/trsv_factor_load.sv $(PERIPHERY_BAD_FACTOR_LOAD)/trsv_factor_load.sv
+	$(call simulate,trsv_factor_load_tb,tb/unit/trsv_factor_load_tb.sv $(PERIPHERY_BAD_FACTOR_LOAD)/trsv_factor_load.sv \
+	  rtl/trsv_sync.sv) > $(PERIPHERY_BAD_FACTOR_LOAD)/run.log 2>&1 || true
+	grep -m 1 'reset hold: word taken at the edge before E reached its memory' $(PERIPHERY_BAD_FACTOR_LOAD)/run.log
+	! grep -q 'BENCH PASS' $(PERIPHERY_BAD_FACTOR_LOAD)/run.log
