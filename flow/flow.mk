@@ -8,15 +8,18 @@ PLACE_DENSITY ?= 0.65
 SIGNAL_LAYERS ?= M2-M7
 CLOCK_LAYERS ?= M4-M7
 SETUP_MARGIN ?= 0
+ECO_SETUP_MARGIN ?= 30
 HOLD_MARGIN ?= 5
 ECO_HOLD_MARGIN ?= 12
 SDC_FILE ?= constraints/trsv_func.sdc
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 NETLIST ?= build/synth/trsv.v
-LAST_STAGE ?= eco
+LAST_STAGE ?= hold_1_1
+# Release 1.0 is rebuilt from its own register block, and release 1.1 changes it by functional ECO.
+RELEASE_1_0_RTL = $(subst rtl/trsv_csr.sv,release/1.0/trsv_csr.sv,$(RTL_FILES))
 
 export PLATFORM_DIR FLOW_VT MACROS SDC_FILE RTL_FILES CORE_UTILIZATION CORE_ROWS PLACE_DENSITY NETLIST
-export SIGNAL_LAYERS CLOCK_LAYERS CTS_OPTIONS SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_HOLD_OPTIONS
+export SIGNAL_LAYERS CLOCK_LAYERS CTS_OPTIONS SETUP_MARGIN ECO_SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_HOLD_OPTIONS
 
 # Each stage keeps a sum of its inputs' contents and settings in inputs.sum, rewritten only when that
 # changes, so a stage runs again only when an input's content does.
@@ -38,17 +41,28 @@ endef
 FORCE:
 
 # SYNTHESIS
-synth: build/synth/trsv.v
+# build/synth holds release 1.0, from which the layout is built, and build/synth_1_1 the current RTL.
+synth: build/synth/trsv.v build/synth_1_1/trsv.v
+
+define synthesize
+	@echo "$(1): running"
+	@SYNTH_DIR=build/$(1) RTL_FILES="$(2)" $(SYNTH) > build/$(1)/log.txt 2>&1 \
+	    || { tail -n 30 build/$(1)/log.txt; echo "$(1): failed, see build/$(1)/log.txt"; exit 1; }
+	@python3 flow/cell_count.py build/$(1)/trsv.v > build/$(1)/cell_count.txt
+	@cat build/$(1)/cell_count.txt
+endef
 
 build/synth/inputs.sum: FORCE
-	$(call input_sum,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(SYNTH_VT) $(MACROS))
+	$(call input_sum,$(RELEASE_1_0_RTL) $(SDC_FILE) tools/synth.tcl,$(SYNTH_VT) $(MACROS))
 
 build/synth/trsv.v: build/synth/inputs.sum
-	@echo "synth: running"
-	@SYNTH_DIR=build/synth $(SYNTH) > build/synth/log.txt 2>&1 \
-	    || { tail -n 30 build/synth/log.txt; echo "synth: failed, see build/synth/log.txt"; exit 1; }
-	@python3 flow/cell_count.py build/synth/trsv.v > build/synth/cell_count.txt
-	@cat build/synth/cell_count.txt
+	$(call synthesize,synth,$(RELEASE_1_0_RTL))
+
+build/synth_1_1/inputs.sum: FORCE
+	$(call input_sum,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(SYNTH_VT) $(MACROS))
+
+build/synth_1_1/trsv.v: build/synth_1_1/inputs.sum
+	$(call synthesize,synth_1_1,$(RTL_FILES))
 
 # FLOORPLAN
 floorplan: build/floorplan/trsv.odb
@@ -130,6 +144,61 @@ build/eco/trsv.odb: build/eco/inputs.sum
 
 build/eco/trsv.v build/eco/trsv.spef: build/eco/trsv.odb
 
+# RELEASE 1.0
+# The layout that release 1.1 starts from must be release 1.0's, byte for byte.
+.PHONY: check-release-1.0
+
+check-release-1.0: build/eco/trsv.odb
+	sha256sum --check release/1.0/layout.sha256
+
+# FUNCTIONAL ECO OF RELEASE 1.1
+# The patch is derived from the two synthesized netlists and applied to release 1.0's routed layout, with
+# every released cell in place. Spare cells are spread in the same stage.
+ECO_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+build/eco_1_1/inputs.sum: build/synth/trsv.v build/synth_1_1/trsv.v build/eco/trsv.odb FORCE
+	$(call input_sum,build/synth/trsv.v build/synth_1_1/trsv.v build/eco/trsv.odb build/eco/trsv.v build/eco/trsv.spef \
+	    build/stitch/scan_chains.txt $(SDC_FILE) flow/netlist.py flow/eco_patch.py flow/load.tcl flow/routed.tcl \
+	    flow/functional_eco.tcl,$(FLOW_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_SETUP_MARGIN))
+
+build/eco_1_1/patch.txt: build/eco_1_1/inputs.sum
+	python3 flow/eco_patch.py --old build/synth/trsv.v --new build/synth_1_1/trsv.v --routed build/eco/trsv.v \
+	    --lef $(ECO_LEF) --liberty $(call slow_liberty,$(FLOW_VT)) --patch $@ --report build/eco_1_1/patch_report.txt
+
+build/eco_1_1/trsv.odb: build/eco_1_1/patch.txt
+	@echo "eco_1_1: running"
+	@STAGE_DIR=build/eco_1_1 STAGE_IN=build/eco/trsv.odb CORNERS="slow fast" ECO_PATCH=build/eco_1_1/patch.txt \
+	    ECO_CHAINS_IN=build/stitch/scan_chains.txt $(PNR) flow/functional_eco.tcl > build/eco_1_1/log.txt 2>&1 \
+	    || { tail -n 30 build/eco_1_1/log.txt; echo "eco_1_1: failed, see build/eco_1_1/log.txt"; exit 1; }
+
+build/eco_1_1/trsv.v build/eco_1_1/trsv.spef build/eco_1_1/scan_chains.txt: build/eco_1_1/trsv.odb
+
+# Setup, then hold, repaired on the extracted wires of the patched layout. Only the cells that the ECO added
+# may be sized, and release 1.0's cells stay where they are.
+# $(1) is the stage, $(2) the stage before it, $(3) the repair.
+define eco_repair_stage
+build/$(1)/inputs.sum: build/$(2)/trsv.odb FORCE
+	$$(call input_sum,build/$(2)/trsv.odb build/$(2)/trsv.spef build/$(2)/new_cells.txt $$(SDC_FILE) flow/load.tcl \
+	    flow/routed.tcl flow/eco_repair.tcl,$$(FLOW_VT) $$(SIGNAL_LAYERS) $$(CLOCK_LAYERS) $$(ECO_SETUP_MARGIN) \
+	    $$(ECO_HOLD_MARGIN) $$(ECO_HOLD_OPTIONS))
+
+build/$(1)/trsv.odb: build/$(1)/inputs.sum
+	@echo "$(1): running"
+	@STAGE_DIR=build/$(1) STAGE_IN=build/$(2)/trsv.odb CORNERS="slow fast" ECO_REPAIR=$(3) \
+	    ECO_NEW_CELLS=build/$(2)/new_cells.txt $$(PNR) flow/eco_repair.tcl > build/$(1)/log.txt 2>&1 \
+	    || { tail -n 30 build/$(1)/log.txt; echo "$(1): failed, see build/$(1)/log.txt"; exit 1; }
+
+build/$(1)/trsv.v build/$(1)/trsv.spef build/$(1)/new_cells.txt: build/$(1)/trsv.odb
+endef
+
+build/eco_1_1/new_cells.txt: build/eco_1_1/trsv.odb
+$(eval $(call eco_repair_stage,setup_1_1,eco_1_1,setup))
+$(eval $(call eco_repair_stage,hold_1_1,setup_1_1,hold))
+
+# The scan chains of the last stage.
+SCAN_CHAINS_BUILT = $(if $(filter %_1_1,$(LAST_STAGE)),build/eco_1_1/scan_chains.txt,build/stitch/scan_chains.txt)
+
 # HAND-OFF VIEWS
 # LEF abstract, Liberty at SS and FF, constraints of both modes, scan chains, netlist, parasitics and GDS. The
 # sessions write into build/views/session, and the released views are made from what they wrote.
@@ -140,7 +209,7 @@ VIEW_SESSION = build/views/session
 views: $(VIEWS)
 
 build/views/inputs.sum: build/$(LAST_STAGE)/trsv.odb FORCE
-	$(call input_sum,build/$(LAST_STAGE)/trsv.odb build/$(LAST_STAGE)/trsv.spef build/stitch/scan_chains.txt \
+	$(call input_sum,build/$(LAST_STAGE)/trsv.odb build/$(LAST_STAGE)/trsv.spef $(SCAN_CHAINS_BUILT) \
 	    constraints/trsv_func.sdc constraints/trsv_shift.sdc flow/load.tcl flow/views.tcl flow/flow.mk,$(FLOW_VT) $(MACROS))
 
 $(VIEW_SESSION)/%_constraints.sdc: constraints/trsv_%.sdc build/views/inputs.sum
@@ -177,7 +246,7 @@ build/views/trsv_slow.lib build/views/trsv_fast.lib: build/views/%: $(VIEW_SESSI
 	{ echo '/* $(view_note) */'; grep -v 'generated-by:' $<; } > $@
 
 build/views/scan_chains.txt: build/views/inputs.sum
-	{ echo '# $(view_note)'; cat build/stitch/scan_chains.txt; } > $@
+	{ echo '# $(view_note)'; cat $(SCAN_CHAINS_BUILT); } > $@
 
 build/views/trsv.v build/views/trsv.spef: build/views/%: build/views/inputs.sum
 	cp build/$(LAST_STAGE)/$* $@
@@ -213,7 +282,7 @@ check-floorplan: build/place/trsv.odb
 	    openroad -no_splash -exit flow/check_floorplan.tcl
 
 check-final: build/$(LAST_STAGE)/trsv.odb
-	CHECK_DEF=build/$(LAST_STAGE)/trsv.def SCAN_CHAINS=build/stitch/scan_chains.txt \
+	CHECK_DEF=build/$(LAST_STAGE)/trsv.def SCAN_CHAINS=$(SCAN_CHAINS_BUILT) \
 	    openroad -no_splash -exit flow/check_floorplan.tcl
 
 # A macro turned R90 must fail the check.
@@ -227,7 +296,8 @@ check-floorplan-bad:
 # ROUTE CHECK
 # Router DRC and the slack tables of the last routed stage. A figure that misses fails unless signoff/pending
 # lists its key.
-ROUTE_CHECK_DRC = --drc build/route/drc.rpt $(if $(filter eco,$(LAST_STAGE)),--drc build/eco/drc.rpt)
+ROUTE_CHECK_DRC = --drc build/route/drc.rpt $(if $(filter eco %_1_1,$(LAST_STAGE)),--drc build/eco/drc.rpt) \
+    $(if $(filter %_1_1,$(LAST_STAGE)),--drc build/eco_1_1/drc.rpt --drc build/setup_1_1/drc.rpt --drc build/hold_1_1/drc.rpt)
 
 .PHONY: check-route check-route-bad
 

@@ -3,9 +3,17 @@ design = "design.json"
 patience = 3
 
 [files]
-synth = "build/synth/trsv.v"
-def = "build/eco/trsv.def"
+synth = "build/synth_1_1/trsv.v"
+def = "build/hold_1_1/trsv.def"
 gds = "build/views/trsv.gds"
+
+# RELEASE 1.1
+# A functional ECO on release 1.0's routed layout, which the flow rebuilds and make check-release-1.0 holds
+# to its sums. The patch and the spare cells only add cells.
+[frozen]
+start = "build/eco/trsv.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the chip's top level keeps its floorplan and its view of the block, so release 1.0's pins, outline and placed cells stay"
 
 # MODES
 [[mode]]
