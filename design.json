@@ -72,7 +72,8 @@
       "+test=backpressure",
       "+test=reset_compute",
       "+test=reset_register",
-      "+test=ports"
+      "+test=ports",
+      "+test=deadline"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,7 +1,7 @@
 Design review
 =============
 
-Rows R1 to R10 come from the plan's design review, which worked concrete cases through the plan before design work. Rows S1 to S4 come from a second reading of the plan against the requirements, and rows S5 to S7 from the protocol models (Model checking, Findings). Each row gives the failing case, the fix in the specification, and the test or run that covers it.
+Rows R1 to R10 come from the plan's design review, which worked concrete cases through the plan before design work. Rows S1 to S4 come from a second reading of the plan against the requirements, rows S5 to S7 from the protocol models (Model checking, Findings), and row D1 from the deadline monitor, which was added after the plan. Each row gives the failing case, the fix in the specification, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -97,3 +97,8 @@ Rows R1 to R10 come from the plan's design review, which worked concrete cases t
      - serious
      - Each reset pulse, gap and overlap lasts at least three ``reg_clk`` cycles, and the host drops ``reg_req`` and ignores ``reg_ack`` while ``reg_rst_n`` is asserted. Both are requirements on the chip, stated in the interface.
      - Register-handshake model, whose variants with a short overlap and a held request fail. Testbench run test=reset_register drives the stated host.
+   * - D1
+     - A solve whose length equals DEADLINE, a DEADLINE write during a solve and an error in a solve that overran each have more than one reading. Counted from the start request the budget is five cycles longer, a compare of ``>`` against ``>=`` moves the boundary by one, a count that steps in every overrunning cycle counts one solve many times, and a write of 0 could clear OVERRUN. The scheduler then cannot tell a kept budget from an overrun.
+     - moderate
+     - The specification's Deadline monitor section counts the budget as SOLVE_CYCLES does, so a solve of L cycles overruns exactly when a nonzero DEADLINE is below L. OVERRUN is set once a solve and cleared at the next start, a write applies from the next cycle and a write of 0 leaves OVERRUN, an error keeps both, and ``rst_n`` alone clears them.
+     - Testbench run test=deadline, whose steps and expected values the model writes (``tests/cases/deadline.hex``), and test=ports for the register bits. The unit test ``trsv_deadline_tb`` for the count at 0xFFFF. The ten patches of ``tests/faults``.

@@ -290,6 +290,142 @@ def math_reference(chain, vector):
     return x
 
 
+# DEADLINE MONITOR
+# DEADLINE, STATUS.OVERRUN and OVERRUN_COUNT at register level, one solving cycle at a time. A value written
+# during a solve is given with the count of earlier solving cycles (SOLVE_CYCLES) of the first cycle that
+# compares it, so a write before the start applies from 0.
+
+COUNT_LIMIT = 0xFFFF
+STATUS_DONE = 0x4
+STATUS_ERROR = 0x8
+STATUS_OVERRUN = 0x80
+
+
+class DeadlineMonitor:
+    def __init__(self):
+        self.compute_reset()
+
+    def compute_reset(self):
+        self.deadline = 0
+        self.overrun = False
+        self.count = 0
+
+    def register_reset(self):
+        pass
+
+    def write(self, value):
+        self.deadline = value & 0xFFFF
+
+    def start(self):
+        self.overrun = False
+
+    def cycle(self, counted):
+        if self.deadline != 0 and counted >= self.deadline and not self.overrun:
+            self.overrun = True
+            self.count = min(self.count + 1, COUNT_LIMIT)
+
+    # A solve of length solving cycles. writes holds (count, value) pairs, each value compared from the cycle
+    # with that count of earlier solving cycles on. A read in the cycle with count r sees OVERRUN as the
+    # edges before that cycle left it, and rst_n takes hold in the cycle with count reset_at. Gives the
+    # count of the cycle whose closing edge set OVERRUN, or None, and keeps what the reads saw in seen.
+    def solve(self, length, writes=(), reads=(), reset_at=None):
+        for apply, _ in writes:
+            if apply >= length:
+                raise ValueError(f"a write applying from cycle {apply} comes after a solve of {length} cycles")
+        self.start()
+        self.seen = []
+        set_at = None
+        for counted in range(length):
+            if counted in reads:
+                self.seen.append(self.overrun)
+            if counted == reset_at:
+                self.compute_reset()
+                return set_at
+            for apply, value in writes:
+                if apply == counted:
+                    self.write(value)
+            was_set = self.overrun
+            self.cycle(counted)
+            if self.overrun and not was_set:
+                set_at = counted
+        return set_at
+
+    def status(self, done=False, error_code=0):
+        word = STATUS_DONE if done else 0
+        if error_code:
+            word |= STATUS_ERROR | error_code << 4
+        return word | (STATUS_OVERRUN if self.overrun else 0)
+
+
+# Hand-worked cases of the specification's Deadline monitor section. A bad run changes one expectation.
+def monitor_checks():
+    checks = []
+
+    def solved(length, deadline, writes=(), count=0):
+        monitor = DeadlineMonitor()
+        monitor.count = count
+        monitor.write(deadline)
+        set_at = monitor.solve(length, writes)
+        return monitor, set_at
+
+    for deadline, expected in ((99, 99), (100, None), (101, None), (0, None), (0xFFFF, None), (1, 1)):
+        checks.append((f"solve of 100 cycles, DEADLINE {deadline}: cycle that sets OVERRUN",
+                       solved(100, deadline)[1], expected))
+    monitor, _ = solved(5000, 1)
+    checks.append(("5,000 overrunning cycles count once", monitor.count, 1))
+    checks.append(("OVERRUN after an overrun", monitor.status(done=True), STATUS_DONE | STATUS_OVERRUN))
+    monitor.write(0)
+    monitor.solve(100)
+    checks.append(("the next start clears OVERRUN, the count stays", (monitor.overrun, monitor.count), (False, 1)))
+    monitor.write(0x12345)
+    checks.append(("DEADLINE holds 16 bits", monitor.deadline, 0x2345))
+
+    # Saturation from a count of 0xFFFE
+    monitor, _ = solved(100, 50, count=0xFFFE)
+    checks.append(("count steps to 0xFFFF", monitor.count, 0xFFFF))
+    monitor.solve(100)
+    checks.append(("count stops at 0xFFFF, OVERRUN still set", (monitor.count, monitor.overrun), (0xFFFF, True)))
+
+    # Writes during a solve
+    checks.append(("value below the count, applying from cycle 500", solved(1000, 0, [(500, 100)])[1], 500))
+    checks.append(("value equal to the count", solved(1000, 0, [(500, 500)])[1], 500))
+    checks.append(("value one above the count", solved(1000, 0, [(500, 501)])[1], 501))
+    monitor, set_at = solved(1000, 0, [(500, 100), (600, 0)])
+    checks.append(("a write of 0 keeps OVERRUN", (set_at, monitor.overrun, monitor.count), (500, True, 1)))
+    monitor = DeadlineMonitor()
+    monitor.solve(1000, [(300, 100), (700, 0)], reads=(299, 301, 699, 701))
+    checks.append(("reads around each write", monitor.seen, [False, True, True, True]))
+    checks.append(("a larger value written before the old one is reached",
+                   solved(1000, 300, [(200, 1000)])[1], None))
+    checks.append(("the same value written after the old one was reached",
+                   solved(1000, 300, [(400, 1000)])[1], 300))
+
+    # Error end, and each reset alone
+    monitor, set_at = solved(1100, 1099)
+    checks.append(("error solve set by its last cycle", (set_at, monitor.status(error_code=WATCHDOG)),
+                   (1099, STATUS_ERROR | WATCHDOG << 4 | STATUS_OVERRUN)))
+    monitor, _ = solved(1000, 16, count=3)
+    monitor.register_reset()
+    checks.append(("reg_rst_n alone keeps the monitor", (monitor.deadline, monitor.overrun, monitor.count),
+                   (16, True, 4)))
+    monitor.solve(1000, reset_at=400)
+    checks.append(("rst_n in a solve clears the monitor", (monitor.deadline, monitor.overrun, monitor.count),
+                   (0, False, 0)))
+    return checks
+
+
+def monitor_test(bad):
+    checks = monitor_checks()
+    if bad:
+        what, actual, expected = checks[0]
+        checks[0] = (what, actual, None)
+    failures = [f"{what}: {actual}, expected {expected}" for what, actual, expected in checks if actual != expected]
+    for failure in failures:
+        print(failure)
+    print(f"deadline monitor: {len(checks) - len(failures)} of {len(checks)} checks passed")
+    return 1 if failures else 0
+
+
 # CASE FILES
 
 def read_hex(path):
@@ -395,6 +531,8 @@ def run_case(folder):
 
 
 def main(arguments):
+    if arguments[:1] == ["--monitor"]:
+        return monitor_test("--bad" in arguments)
     failed = 0
     for folder in arguments:
         result, failures = run_case(folder)

@@ -112,3 +112,48 @@ reason = "no register has a bit at these write-data positions (DEADLINE, the wid
 [[retimed]]
 registers = ["u_gather.q_pos*", "u_gather.s_pos*"]
 reason = "the register-by-register comparison finds next-state differences in the item queue's and prefetch slots' position bits (q_pos gains an enable in synthesis); the equivalence job (make equivalence), which compares the netlist with registers unpaired, proves the synthesized and routed netlists equal to the RTL at every output and macro pin"
+
+# FAULTS
+# Mutants of the deadline monitor, each caught by a bench run. The count's limit cannot be reached in a bench
+# run, so its two mutants are caught by the unit test, which starts from a forced count.
+[[fault]]
+patch = "tests/faults/deadline_compare_strict.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/deadline_zero_monitors.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/overrun_kept_at_start.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/overrun_count_every_cycle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/status_overrun_zero.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/deadline_write_address.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/deadline_bit15_dropped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/deadline_write_while_idle.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/overrun_count_wraps.patch"
+command = "make periphery-verilator-deadline"
+says = "saturated count after another overrun"
+
+[[fault]]
+patch = "tests/faults/overrun_count_stops_early.patch"
+command = "make periphery-verilator-deadline"
+says = "count at its limit"
