@@ -364,7 +364,7 @@ module trsv_csr (
   );
 
   overrun_count_steps_only_after_overrun_sets: assert property (
-    @(posedge clk) disable iff (!rst_clk_n) $changed(overrun_count) |-> $past(overrun_now)
+    @(posedge clk) disable iff (!rst_clk_n) $changed(overrun_count) |-> $past(overrun_step)
   );
 
 endmodule
