@@ -353,7 +353,8 @@ dict for {clock count} $chains_per_clock {
 }
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDF* $master] && ![dict exists $in_chain $inst]} {
+    # Spare flops stay out of the chains, with their inputs tied, until a metal fix uses them.
+    if {[string match SDF* $master] && ![dict exists $in_chain $inst] && ![string match spare_* [$inst getName]]} {
         lappend problems "[$inst getName] is in no chain"
     } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
         lappend problems "[$inst getName] is a $master without scan"

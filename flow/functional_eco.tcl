@@ -256,8 +256,9 @@ foreach clock [lsort -unique [dict values $new_flops]] {
 }
 
 # SCAN
-# Each new flop goes into the chain of its clock right after the nearest member, which is never the last
-# one nor a synchronizer's first stage. The chain description is written anew.
+# Each new flop goes into a chain of its clock right after the nearest member, which is never the last one
+# nor a synchronizer's first stage. Only chains shorter than the shortest by CHAIN_SLACK take flops, which
+# keeps the chains balanced. The chain description is written anew.
 proc read_chains {file} {
     set chains {}
     set handle [open $file]
@@ -276,12 +277,15 @@ proc read_chains {file} {
 }
 
 set chains [read_chains $::env(ECO_CHAINS_IN)]
+set chain_slack 8
 dict for {inst clock} $new_flops {
     lassign [centre $inst] x y
     set best ""
+    set shortest [tcl::mathfunc::min {*}[lmap {number chain} $chains {
+        expr {[lindex $chain 0] eq $clock ? [llength [lindex $chain 3]] : [continue]}}]]
     dict for {number chain} $chains {
         lassign $chain chain_clock - - members
-        if {$chain_clock ne $clock} {
+        if {$chain_clock ne $clock || [llength $members] >= $shortest + $chain_slack} {
             continue
         }
         set last [expr {[llength $members] - 1}]
