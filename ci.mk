@@ -31,7 +31,7 @@ ci:
 	# FLOW AT FULL SIZE
 	# The unit tests run beside the flow, and the netlist checks beside the layout checks, two jobs at a time.
 	$(call ci_step,flow-and-unit,$(MAKE) -j 2 views ci-unit)
-	$(call ci_step,flow-checks,$(MAKE) check-floorplan check-final check-route)
+	$(call ci_step,flow-checks,$(MAKE) check-release-1.0 check-floorplan check-final check-route)
 	$(call ci_step,layout-and-netlist,$(MAKE) -j 2 ci-layout equivalence scan-sim xprop-sim)
 	$(call ci_step,early,$(SIGNOFF) run signoff/trsv.toml --early build/place/trsv.def -j $(CI_JOBS) --out build/signoff/ci_early)
 	@echo "ci: passed"
@@ -45,7 +45,7 @@ ci:
 .PHONY: signoff signoff-record own-checks
 
 own-checks:
-	$(MAKE) check-floorplan check-final check-route bench scan-sim xprop-sim equivalence
+	$(MAKE) check-release-1.0 check-floorplan check-final check-route bench scan-sim xprop-sim equivalence
 
 signoff:
 	$(MAKE) views picture

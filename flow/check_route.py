@@ -88,14 +88,14 @@ def read_slack(path):
     if len(tables) != len(TABLES):
         raise Unparsed(f"{path}: {len(tables)} slack tables, expected {len(TABLES)}")
 
-    # The ECO stage adds what it changed and the router's count.
+    # The ECO stages add what they changed and the router's count.
     router_count = None
     line = next_line()
     while line is not None:
         count = re.fullmatch(r"router violations: (\d+)", line.strip())
         if count:
             router_count = int(count.group(1))
-        elif not line.startswith("ECO: "):
+        elif not re.match(r"(ECO: |ECO (setup|hold) repair: |functional ECO: )", line):
             raise Unparsed(f"{path}: {line.strip()}")
         line = next_line()
     return tables, router_count

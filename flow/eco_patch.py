@@ -4,9 +4,11 @@ Every register, macro and clock-gate input and every output port of the new netl
 changes when it is new, when its logic reads a register that the old netlist lacks, or when random
 simulation from the same register and port values gives it other values than in the old netlist. Each
 changed endpoint gets the new netlist's logic back to registers and ports, except where a net of that logic
-equals a net of the old one that still exists in the routed netlist: that net is used in its place. Such a
-match is found by random simulation and then proved by simulating every input combination, which is done
-only for logic of up to PROOF_INPUTS inputs. Cells of the old netlist that lose their loads stay.
+equals a net of the routed netlist: that net is used in its place. Such a match is found by random
+simulation and then proved by simulating every input combination, which is done only for logic of up to
+PROOF_INPUTS inputs. The routed netlist is searched, not the old synthesized one, because repair in the
+layout rebuilt some cones under their old cell names. Cells of the routed netlist that lose their loads
+stay.
 
 The patch file holds one record a line:
   cell MASTER NAME            a new combinational cell
@@ -26,6 +28,9 @@ from netlist import Netlist, Structure, is_sequential, pin_directions, plain
 
 PATTERN_BITS = 4096
 PROOF_INPUTS = 20
+# A routed net is used in place of new logic only while its loads and the new netlist's loads of that
+# logic stay within this count, so that the patch does not slow the released paths through it.
+REUSE_LOADS = 12
 
 
 # LIBERTY FUNCTIONS
@@ -155,7 +160,7 @@ def support(structure, net, limit):
 class Patch:
     def __init__(self, old, new, routed, simulators):
         self.old, self.new, self.routed = old, new, routed
-        self.old_simulator, self.new_simulator = simulators
+        self.routed_simulator, self.new_simulator = simulators
         self.records = []
         self.mapped = {}  # new-netlist net: net of the patched layout
         self.cells = 0
@@ -171,7 +176,7 @@ class Patch:
 
     def prove_equal(self, new_net, old_net):
         new_leaves = support(self.new, new_net, PROOF_INPUTS)
-        old_leaves = support(self.old, old_net, PROOF_INPUTS)
+        old_leaves = support(self.routed, old_net, PROOF_INPUTS)
         if new_leaves is None or old_leaves is None or len(new_leaves | old_leaves) > PROOF_INPUTS:
             self.proofs["too_wide"] += 1
             return False
@@ -194,7 +199,7 @@ class Patch:
             return patterns[key]
 
         equal = self.new_simulator.run(value, mask, [new_net])[new_net] == \
-            self.old_simulator.run(value, mask, [old_net])[old_net]
+            self.routed_simulator.run(value, mask, [old_net])[old_net]
         self.proofs["proved" if equal else "differ"] += 1
         return equal
 
@@ -203,6 +208,12 @@ class Patch:
         if net in self.mapped:
             return self.mapped[net]
         key = leaf_key(self.new, net)
+        if key is not None and key[0] == "port":
+            for routed_net in candidates.get(self.new_values_of_port(net), [])[:8]:
+                if self.light(net, routed_net) and self.prove_equal(net, routed_net):
+                    self.reused += 1
+                    self.mapped[net] = routed_net
+                    return routed_net
         if key is not None:
             if key[0] == "port":
                 result = f"port:{net}"
@@ -221,10 +232,8 @@ class Patch:
             self.mapped[net] = result
             return result
         if net not in tainted:
-            for old_net in candidates.get(self.new_values[net], [])[:8]:
-                instance, pin = self.old.driver[old_net]
-                routed_net = self.routed_net_of(instance, pin)
-                if routed_net is not None and self.prove_equal(net, old_net):
+            for routed_net in candidates.get(self.new_values[net], [])[:8]:
+                if self.light(net, routed_net) and self.prove_equal(net, routed_net):
                     self.reused += 1
                     self.mapped[net] = routed_net
                     return routed_net
@@ -239,6 +248,9 @@ class Patch:
         for input_pin, source in self.new.inputs_of(instance):
             self.records.append(f"connect {name} {input_pin} {self.map_net(source, candidates, tainted)}")
         return result
+
+    def light(self, new_net, routed_net):
+        return len(self.routed.loads.get(routed_net, [])) + len(self.new.loads.get(new_net, [])) <= REUSE_LOADS
 
     def new_net_name(self, net):
         name = f"eco_{net}"
@@ -330,12 +342,16 @@ def main():
     dropped = sorted(point for point in old_points if point not in new_points)
 
     # PATCH
+    # Candidates are the routed netlist's nets that logic drives, buffers on the ports among them.
+    routed_simulator = Simulator(routed, functions)
+    routed_values = routed_simulator.run(random_value, mask)
     candidates = {}
-    for net in old.driver:
-        if leaf_key(old, net) is None:
-            candidates.setdefault(old_values[net], []).append(net)
-    patch = Patch(old, new, routed, (old_simulator, new_simulator))
+    for net in routed.driver:
+        if leaf_key(routed, net) is None:
+            candidates.setdefault(routed_values[net], []).append(net)
+    patch = Patch(old, new, routed, (routed_simulator, new_simulator))
     patch.new_values = new_values
+    patch.new_values_of_port = lambda net: random_value(("port", net))
     new_flops = []
     for instance, (master, pins) in sorted(new.netlist.instances.items()):
         if is_sequential(master) and instance not in old.netlist.instances:

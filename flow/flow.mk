@@ -270,7 +270,12 @@ build/views/trsv.gds: build/views/inputs.sum
 	    -r $(FLOW_HOME)/util/def2stream.py > build/views/gds_log.txt 2>&1 || { tail -n 20 build/views/gds_log.txt; exit 1; }
 
 # PICTURE
-picture: build/views/trsv.png
+# The layout, and the map of the spare cells and the ECO's own cells.
+picture: build/views/trsv.png build/views/spare_map.png
+
+build/views/spare_map.png: build/views/inputs.sum flow/spare_map.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(LAST_STAGE)/trsv.def PICTURE_PNG=$@ \
+	    openroad -no_splash -exit flow/spare_map.tcl > build/views/spare_map_log.txt 2>&1
 
 build/views/trsv.png: build/views/inputs.sum
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(LAST_STAGE)/trsv.def PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" PICTURE_PNG=$@ \

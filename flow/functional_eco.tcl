@@ -31,21 +31,45 @@ global_route -start_incremental
 
 # PATCH
 # The records come from the difference between the two synthesized netlists (flow/eco_patch.py).
+# The database keeps the brackets of a flattened name escaped, as the released cells show, so new cells
+# and nets are named the same way.
+proc db_name {name} {
+    return [string map {[ \\[ ] \\]} [string map {\\ {}} $name]]
+}
+
+# A port that release 1.0 left unread gets an input buffer of its own, as every other input has, so that
+# the new logic does not load the pin.
+set input_buffers {}
+
 proc patch_net {name} {
-    global block
+    global block db input_buffers new_cells
     if {[string match port:* $name]} {
-        set port [$block findBTerm [string range $name 5 end]]
+        set port_name [string range $name 5 end]
+        if {[dict exists $input_buffers $port_name]} {
+            return [dict get $input_buffers $port_name]
+        }
+        set port [$block findBTerm $port_name]
         if {$port eq "NULL"} {
-            error "eco: no port [string range $name 5 end]"
+            error "eco: no port $port_name"
         }
         set net [$port getNet]
         if {$net eq "NULL"} {
-            set net [odb::dbNet_create $block [$port getName]]
+            set net [odb::dbNet_create $block $port_name]
             $port connect $net
         }
-        return $net
+        set tag [string map {\[ _ \] {}} $port_name]
+        set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_input_$tag]
+        set buffered [odb::dbNet_create $block eco_input_${tag}_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $buffered
+        lappend new_cells $buffer
+        dict set input_buffers $port_name $buffered
+        return $buffered
     }
-    set net [$block findNet $name]
+    set net [$block findNet [db_name $name]]
+    if {$net eq "NULL"} {
+        set net [$block findNet $name]
+    }
     if {$net eq "NULL"} {
         error "eco: no net $name"
     }
@@ -54,7 +78,10 @@ proc patch_net {name} {
 
 proc patch_connect {inst_name pin net} {
     global block
-    set inst [$block findInst $inst_name]
+    set inst [$block findInst [db_name $inst_name]]
+    if {$inst eq "NULL"} {
+        set inst [$block findInst $inst_name]
+    }
     if {$inst eq "NULL"} {
         error "eco: no instance $inst_name"
     }
@@ -79,14 +106,14 @@ while {[gets $patch line] >= 0} {
     set words [split $line]
     switch [lindex $words 0] {
         net {
-            odb::dbNet_create $block [lindex $words 1]
+            odb::dbNet_create $block [db_name [lindex $words 1]]
         }
         cell - flop {
             set master [$db findMaster [lindex $words 1]]
             if {$master eq "NULL"} {
                 error "eco: no master [lindex $words 1]"
             }
-            set inst [odb::dbInst_create $block $master [lindex $words 2]]
+            set inst [odb::dbInst_create $block $master [db_name [lindex $words 2]]]
             lappend new_cells $inst
             if {[lindex $words 0] eq "flop"} {
                 dict set new_flops $inst [lindex $words 3]
@@ -294,7 +321,7 @@ dict for {inst clock} $new_flops {
             if {[regexp {\.first(\[\d+\])?\$} $name]} {
                 continue
             }
-            lassign [centre [$block findInst $name]] member_x member_y
+            lassign [centre [$block findInst [db_name $name]]] member_x member_y
             set distance [expr {abs($member_x - $x) + abs($member_y - $y)}]
             if {$best eq "" || $distance < [lindex $best 2]} {
                 set best [list $number $index $distance]
@@ -303,13 +330,13 @@ dict for {inst clock} $new_flops {
     }
     lassign $best number index
     lassign [dict get $chains $number] chain_clock scan_in scan_out members
-    set previous [$block findInst [lindex $members $index]]
-    set next [$block findInst [lindex $members [expr {$index + 1}]]]
+    set previous [$block findInst [db_name [lindex $members $index]]]
+    set next [$block findInst [db_name [lindex $members [expr {$index + 1}]]]]
     [$inst findITerm SE] connect [[$previous findITerm SE] getNet]
     [$inst findITerm SI] connect [[$previous findITerm QN] getNet]
     [$next findITerm SI] disconnect
     [$next findITerm SI] connect [[$inst findITerm QN] getNet]
-    set members [linsert $members [expr {$index + 1}] [$inst getName]]
+    set members [linsert $members [expr {$index + 1}] [string map {\\ {}} [$inst getName]]]
     dict set chains $number [list $chain_clock $scan_in $scan_out $members]
     puts "eco: [$inst getName] into chain $number after [lindex $members $index]"
 }
@@ -502,7 +529,7 @@ dict for {inst leaf} $leaf_of {
     }
     set own [lsearch -exact -index 0 -inline $arrivals [$inst getName]]
     set others [lmap entry $arrivals {expr {[lindex $entry 0] eq [$inst getName] ? [continue] : [lindex $entry 1]}}]
-    puts $skew "[$inst getName] [$leaf getName] [lindex $own 1] [tcl::mathfunc::min {*}$others] [tcl::mathfunc::max {*}$others]"
+    puts $skew "[string map {\\ {}} [$inst getName]] [$leaf getName] [lindex $own 1] [tcl::mathfunc::min {*}$others] [tcl::mathfunc::max {*}$others]"
 }
 close $skew
 
