@@ -26,6 +26,9 @@ set pins_before {}
 foreach net [$block getNets] {
     dict set pins_before [$net getName] [$net getITermCount]
 }
+foreach inst [$block getInsts] {
+    dict set pins_before "inst:[$inst getName]" 1
+}
 set_routing
 global_route -start_incremental
 
@@ -76,8 +79,11 @@ proc patch_net {name} {
     return $net
 }
 
+# New loads on each released net, so that far ones can be taken off it.
+set new_loads {}
+
 proc patch_connect {inst_name pin net} {
-    global block
+    global block pins_before new_loads
     set inst [$block findInst [db_name $inst_name]]
     if {$inst eq "NULL"} {
         set inst [$block findInst $inst_name]
@@ -93,6 +99,9 @@ proc patch_connect {inst_name pin net} {
         $term disconnect
     }
     $term connect $net
+    if {[dict exists $pins_before [$net getName]] && [$term isInputSignal] && ![dict exists $pins_before "inst:[$inst getName]"]} {
+        dict lappend new_loads [$net getName] $term
+    }
 }
 
 set new_cells {}
@@ -182,6 +191,48 @@ foreach inst $new_cells {
         error "eco: [$inst getName] connects to nothing placed"
     }
 }
+
+# ISOLATION
+# Where the patch loads a released net at more than ISOLATION_REACH from its driver, one buffer beside the
+# driver takes all the new loads, so that the released paths through that net see one short load only.
+set isolation_reach 10000
+set isolated 0
+dict for {name terms} $new_loads {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+        lassign [centre [$driver getInst]] driver_x driver_y
+    } elseif {[$net getBTermCount] > 0} {
+        set box [[$net get1stBTerm] getBBox]
+        set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    } else {
+        error "eco: released net $name has no driver"
+    }
+    set far 0
+    foreach term $terms {
+        lassign [centre [$term getInst]] x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > $isolation_reach} {
+            set far 1
+        }
+    }
+    if {!$far} {
+        continue
+    }
+    incr isolated
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_isolate_$isolated]
+    set buffered [odb::dbNet_create $block eco_isolate_${isolated}_net]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffered
+    foreach term $terms {
+        $term disconnect
+        $term connect $buffered
+    }
+    $buffer setLocation $driver_x $driver_y
+    $buffer setPlacementStatus PLACED
+    lappend new_cells $buffer
+}
+puts "eco: $isolated released nets given an isolating buffer for their new loads"
 
 # CLOCK
 # A new flop takes a leaf net of the existing tree, on its own clock and ungated. So that new flops that
