@@ -197,12 +197,151 @@ second stage, so no chain ends on it. The stitch stage writes ``scan_chains.txt`
 each chain's clock, ports, length, order and inversion. Every scan flop gives only QN, so a chain of odd
 length delivers its bits inverted.
 
+Release 1.1 ECO
+---------------
+
+Release 1.1 adds the deadline monitor to release 1.0's routed layout by a functional ECO, so that the
+outline, the pins and every placed cell of release 1.0 stay as they are. The flow rebuilds release 1.0 from
+its own register block (``release/1.0``), and ``make check-release-1.0`` holds its synthesized netlist and
+routed DEF to the sums of the release run r20.
+
+``flow/eco_patch.py`` reads release 1.0's and release 1.1's synthesized netlists. Every register, macro,
+clock-gate input and output port of the new netlist is an endpoint, and one has changed when it is new or
+when its logic reads a new register. The unchanged endpoints are also simulated from the same random
+register and port values in both netlists, and must agree. Each changed endpoint gets release 1.1's logic
+back to registers and ports, except where a net of that logic equals a net of release 1.0 that is still in
+the routed netlist. Such a net is used in its place once simulating every combination of its inputs has
+proved the two equal, which is tried for logic of up to 20 inputs. Release 1.0's cells that lose their
+loads stay in place.
+
+The ECO stage (``flow/functional_eco.tcl``) then:
+
+- places each new cell at the centre of the pins it connects to and legalizes it into free sites, with
+  every released cell locked;
+- connects each new flop to a leaf net of the existing tree on its own clock, the nearest leaf whose
+  arrival lies within 8 ps of the latest leaf near the new flops, with at most six new flops a leaf;
+- puts each new flop into a chain of its clock after the nearest member, using only chains shorter than
+  the shortest plus eight, and writes the chain description again;
+- spreads the spare cells, repairs slew and capacitance on the new nets, and routes the changed nets
+  incrementally.
+
+Two more stages repair setup and then hold on the extracted wires (``flow/eco_repair.tcl``), with release
+1.0's cells held in place and size, and refill the rows.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells for later metal-only fixes sit in 20 groups, one at the centre of each control unit and of each
+datapath unit, 329 cells in all (0.48% of the routed cells). Each group has a tie-low cell that holds every
+input of the group, and the outputs stay open. The cells are named ``spare_GROUP_N_CELL`` and use RVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - In each group
+     - Groups
+   * - NAND2x1, NOR2x1, INVx1, BUFx2
+     - 2 each
+     - all
+   * - AOI21x1, OAI21x1, AOI22x1, OAI22x1, INVx2
+     - 1 each
+     - all
+   * - TIEHIx1, TIELOx1 (spare ties)
+     - 1 each
+     - all
+   * - SDFHx1 (scan flop, clock, data and scan inputs tied low, in no chain)
+     - 1
+     - ``u_csr``, ``u_regport``, ``u_sequencer``, ``u_gather``, ``u_factor_load``, ``u_vector_io``,
+       ``u_accumulator``, ``g_lane[0]``, ``g_lane[7]``
+   * - TIELOx1 holding the group's inputs
+     - 1
+     - all
+
+.. image:: spare_map.png
+   :width: 480
+
+The picture (``make picture``, ``build/views/spare_map.png``) shows the cells of the layout after the ECO,
+with the spare cells in green and the patch in yellow: the new logic and flops around the register block
+and the new port buffers. Cells that the repairs added are not marked. The table gives each group's box in um from the
+die's south-west corner (``build/eco_1_1/spares.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Group
+     - Cells
+     - Box
+   * - ``u_csr``
+     - 17
+     - 63.94, 125.82 to 68.63, 127.71
+   * - ``u_regport``
+     - 17
+     - 72.90, 88.83 to 75.60, 90.45
+   * - ``u_sequencer``
+     - 17
+     - 159.52, 100.44 to 161.95, 102.06
+   * - ``u_gather``
+     - 17
+     - 170.42, 129.33 to 172.96, 131.22
+   * - ``u_factor_load``
+     - 17
+     - 14.15, 93.42 to 16.74, 96.39
+   * - ``u_vector_io``
+     - 17
+     - 127.06, 149.85 to 130.09, 152.28
+   * - ``g_lane[0]``
+     - 17
+     - 64.31, 78.03 to 66.47, 82.89
+   * - ``g_lane[1]``
+     - 16
+     - 41.04, 90.18 to 43.31, 92.88
+   * - ``g_lane[2]``
+     - 16
+     - 25.76, 103.14 to 28.46, 105.03
+   * - ``g_lane[3]``
+     - 16
+     - 38.45, 106.11 to 41.26, 108.27
+   * - ``g_lane[4]``
+     - 16
+     - 149.36, 35.10 to 151.79, 36.72
+   * - ``g_lane[5]``
+     - 16
+     - 177.93, 79.11 to 179.98, 80.19
+   * - ``g_lane[6]``
+     - 16
+     - 218.00, 91.80 to 221.18, 94.77
+   * - ``g_lane[7]``
+     - 17
+     - 210.22, 103.41 to 213.03, 104.49
+   * - ``u_adder_tree``
+     - 16
+     - 95.26, 112.05 to 98.12, 113.94
+   * - ``u_accumulator``
+     - 17
+     - 75.22, 151.47 to 78.62, 154.44
+   * - ``u_regfile``
+     - 16
+     - 117.67, 106.38 to 120.31, 108.81
+   * - ``g_stream[0]``
+     - 16
+     - 192.78, 132.03 to 195.43, 134.19
+   * - ``g_index[0]``
+     - 16
+     - 122.47, 25.38 to 125.06, 27.27
+   * - ``g_index[3]``
+     - 16
+     - 123.93, 47.25 to 126.68, 49.41
+
 Checks
 ------
 
 ``make check-floorplan`` holds the placed DEF to this document: the 3:2 outline, the starting utilization
 within 2 points of 62%, macro count, orientation, channels, rows and keep-outs, the pin edge of every port,
-the 16 chains with their clocks, balance and description, and signal pins and wires on M7 and below. It
+the 16 chains with their clocks, balance and description (spare flops aside), and signal pins and wires
+on M7 and below. It
 also holds SLVT cells to 35% of the cells and hold buffers to 7% of the cell area, two targets that
 sign-off does not measure, so ``make check-final`` runs it on the final DEF as well.
 ``make check-floorplan-bad`` runs it on ``tests/cases/floorplan_macro_r90.def``, in which one value memory
