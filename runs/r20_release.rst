@@ -1,7 +1,7 @@
 r20: release 1.0 from a fresh clone
 ===================================
 
-A fresh clone of the release commit 3e81980 (tag ``v1.0``), with an empty build folder, ran ``make signoff``.
+A fresh clone of the release commit 3e81980, with an empty build folder, ran ``make signoff``.
 The flow rebuilt synthesis, floorplan, scan, placement, clock tree, routing, fill and the hold ECO, then the
 hand-off views, the GDS and the picture. The synthesized netlist, the routed DEF and the six released views
 came out identical, byte for byte, to those of r19 and of the main checkout (the r14 layout), so
