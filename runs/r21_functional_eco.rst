@@ -207,3 +207,19 @@ the shift mode's worst path, 58 ps above the functional mode's worst.
 
 The record renews ``runs/signoff.csv``, because synthesis of the 1.1 RTL moved the synthesized cell count by
 more than 2%.
+
+Also run on this layout
+-----------------------
+
+- ``make own-checks``: check-release-1.0 (3 sums OK), check-floorplan and check-final (15 of 15 each),
+  check-route, ``make bench`` (12 runs), the scan shift (16 chains) and four-state simulations, and the
+  equivalence job (exit 0 in 296 s on 4 threads).
+- ``make equivalence-bad``: exit 1 in 189 s, as it must.
+- ``make model-test``, ``make fp-test``, ``make periphery-test`` and the bad inputs ``bench-bad-bank``,
+  ``scan-sim-bad-enable`` and ``periphery-bad-factor-load`` passed.
+- ``make read-views`` read the committed views in six sessions without an error or a new warning: worst
+  setup and hold 14.9 and 8.8 ps at SS in the functional mode, 63.3 and 8.8 ps in shift mode, and 42
+  unconstrained endpoints, which the integration notes list. The timer names the 9 spare flops as unclocked.
+- Not run on it: ``make bench-sim`` as a whole (the ``deadline`` and ``ports`` runs passed in the simulator
+  on the merged bench) and ``make model``.
+
