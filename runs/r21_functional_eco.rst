@@ -220,6 +220,6 @@ Also run on this layout
 - ``make read-views`` read the committed views in six sessions without an error or a new warning: worst
   setup and hold 14.9 and 8.8 ps at SS in the functional mode, 63.3 and 8.8 ps in shift mode, and 42
   unconstrained endpoints, which the integration notes list. The timer names the 9 spare flops as unclocked.
-- Not run on it: ``make bench-sim`` as a whole (the ``deadline`` and ``ports`` runs passed in the simulator
-  on the merged bench) and ``make model``.
+- ``make bench-sim``: all 12 runs gave BENCH PASS in the simulator, four-state.
+- Not run on it: ``make model``, the protocol models, which the change does not touch.
 
