@@ -20,3 +20,4 @@ r18,2026-12-21,function,,,,,,,
 r19,2026-12-21,release,21.4,0.0,8.1,0,0,26079,67535
 r20,2026-12-21,release,21.4,0.0,8.1,0,0,26079,67535
 r21,2026-12-22,eco,21.4,0.0,7.5,0,0,26159,68280
+r22,2026-12-22,release,21.4,0.0,7.5,0,0,26159,68280
