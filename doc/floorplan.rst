@@ -225,8 +225,8 @@ The ECO stage (``flow/functional_eco.tcl``) then:
 - spreads the spare cells, repairs slew and capacitance on the new nets, and routes the changed nets
   incrementally.
 
-Two more stages repair setup and then hold on the extracted wires (``flow/eco_repair.tcl``), with release
-1.0's cells held in place and size, and refill the rows.
+Two more stages repair setup and then hold on the extracted wires and refill the rows. Each is release 1.0's
+ECO round (``flow/eco.tcl``) run again, with release 1.0's cells held in place and size.
 
 Spare cells
 ~~~~~~~~~~~

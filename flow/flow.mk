@@ -180,13 +180,13 @@ build/eco_1_1/trsv.v build/eco_1_1/trsv.spef build/eco_1_1/scan_chains.txt: buil
 define eco_repair_stage
 build/$(1)/inputs.sum: build/$(2)/trsv.odb FORCE
 	$$(call input_sum,build/$(2)/trsv.odb build/$(2)/trsv.spef build/$(2)/new_cells.txt $$(SDC_FILE) flow/load.tcl \
-	    flow/routed.tcl flow/eco_repair.tcl,$$(FLOW_VT) $$(SIGNAL_LAYERS) $$(CLOCK_LAYERS) $$(ECO_SETUP_MARGIN) \
+	    flow/routed.tcl flow/eco.tcl,$$(FLOW_VT) $$(SIGNAL_LAYERS) $$(CLOCK_LAYERS) $$(ECO_SETUP_MARGIN) \
 	    $$(ECO_HOLD_MARGIN) $$(ECO_HOLD_OPTIONS))
 
 build/$(1)/trsv.odb: build/$(1)/inputs.sum
 	@echo "$(1): running"
 	@STAGE_DIR=build/$(1) STAGE_IN=build/$(2)/trsv.odb CORNERS="slow fast" ECO_REPAIR=$(3) \
-	    ECO_NEW_CELLS=build/$(2)/new_cells.txt $$(PNR) flow/eco_repair.tcl > build/$(1)/log.txt 2>&1 \
+	    ECO_NEW_CELLS=build/$(2)/new_cells.txt $$(PNR) flow/eco.tcl > build/$(1)/log.txt 2>&1 \
 	    || { tail -n 30 build/$(1)/log.txt; echo "$(1): failed, see build/$(1)/log.txt"; exit 1; }
 
 build/$(1)/trsv.v build/$(1)/trsv.spef build/$(1)/new_cells.txt: build/$(1)/trsv.odb
@@ -273,9 +273,13 @@ build/views/trsv.gds: build/views/inputs.sum
 # The layout, and the map of the spare cells and the ECO's own cells.
 picture: build/views/trsv.png build/views/spare_map.png
 
-build/views/spare_map.png: build/views/inputs.sum flow/spare_map.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(LAST_STAGE)/trsv.def PICTURE_PNG=$@ \
-	    openroad -no_splash -exit flow/spare_map.tcl > build/views/spare_map_log.txt 2>&1
+# Spare cells in the first highlight colour, the patch in the second.
+SPARE_MAP_HIGHLIGHT = 0 spare_* 1 eco_* 1 u_csr.deadline* 1 u_csr.overrun*
+
+build/views/spare_map.png: build/views/inputs.sum flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(LAST_STAGE)/trsv.def PICTURE_LAYERS= \
+	    PICTURE_HIGHLIGHT="$(SPARE_MAP_HIGHLIGHT)" PICTURE_PNG=$@ \
+	    openroad -no_splash -exit flow/picture.tcl > build/views/spare_map_log.txt 2>&1
 
 build/views/trsv.png: build/views/inputs.sum
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(LAST_STAGE)/trsv.def PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" PICTURE_PNG=$@ \

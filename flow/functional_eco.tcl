@@ -14,21 +14,8 @@ foreach corner $corners {
 # RELEASED CELLS
 # Every cell of the start keeps its place and master. Fill is taken out here and put back after routing.
 remove_fillers
-set released {}
-foreach inst [$block getInsts] {
-    dict set released [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
-}
-set released_plain {}
-dict for {name state} $released {
-    dict set released_plain [string map {\\ {}} $name] 1
-}
-set pins_before {}
-foreach net [$block getNets] {
-    dict set pins_before [$net getName] [$net getITermCount]
-}
-foreach inst [$block getInsts] {
-    dict set pins_before "inst:[$inst getName]" 1
-}
+set released [cell_states]
+set pins_before [net_pin_counts]
 set_routing
 global_route -start_incremental
 
@@ -83,7 +70,7 @@ proc patch_net {name} {
 set new_loads {}
 
 proc patch_connect {inst_name pin net} {
-    global block pins_before new_loads
+    global block pins_before released new_loads
     set inst [$block findInst [db_name $inst_name]]
     if {$inst eq "NULL"} {
         set inst [$block findInst $inst_name]
@@ -99,7 +86,7 @@ proc patch_connect {inst_name pin net} {
         $term disconnect
     }
     $term connect $net
-    if {[dict exists $pins_before [$net getName]] && [$term isInputSignal] && ![dict exists $pins_before "inst:[$inst getName]"]} {
+    if {[dict exists $pins_before [$net getName]] && [$term isInputSignal] && ![dict exists $released [$inst getName]]} {
         dict lappend new_loads [$net getName] $term
     }
 }
@@ -130,7 +117,7 @@ while {[gets $patch line] >= 0} {
         }
         connect {
             lassign $words - inst_name pin net_name
-            if {[dict exists $released_plain $inst_name]} {
+            if {[dict exists $released [db_name $inst_name]]} {
                 lappend reconnected "$inst_name/$pin"
             }
             patch_connect $inst_name $pin [patch_net $net_name]
@@ -471,22 +458,7 @@ puts "eco: [llength $spares] spare cells in $group_number groups"
 
 # LEGALIZATION
 # Released cells are locked, so that only the new cells move into free sites.
-proc legalize {} {
-    global block released
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $released [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-}
-
-legalize
+legalize_changed $released
 foreach inst $spares {
     $inst setPlacementStatus FIRM
     $inst setDoNotTouch 1
@@ -517,10 +489,11 @@ foreach inst [$block getInsts] {
     }
 }
 repair_design
-legalize
+legalize_changed $released
 
 # TOUCHED NETS
-# A net is routed again when it gained or lost a pin, or when one of its cells is new.
+# A net whose pin count changed loses its wires and is routed again. A chain link moved to a new flop keeps
+# its net's count, and is left to the incremental route, which follows every connection made since it began.
 set touched {}
 foreach net [$block getNets] {
     set name [$net getName]
@@ -531,33 +504,11 @@ foreach net [$block getNets] {
         dict set touched $name $net
     }
 }
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $released $name]} {
-        continue
-    }
-    lassign [dict get $released $name] master x y
-    if {[[$inst getMaster] getName] ne $master || [lrange [$inst getLocation] 0 1] ne [list $x $y]} {
-        lappend moved $name
-    }
-}
+set moved [lmap name [dict keys $released] {expr {[unchanged [$block findInst $name] $released] ? [continue] : $name}}]
 if {[llength $moved] > 0} {
     error "eco: released cells moved or resized: [lrange $moved 0 9]"
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-global_route -end_incremental
-
-# DETAILED ROUTE
-route_detailed $out/drc.rpt
-set report [open $out/drc.rpt]
-set violations [regexp -all {violation type} [read $report]]
-close $report
+set violations [route_touched $touched $out/drc.rpt]
 
 # FILL, VIEWS AND REPORTS
 foreach inst [$block getInsts] {

@@ -1,6 +1,5 @@
-"""Flat gate-level netlists: reading, pin directions from the LEF files, and structural signatures."""
+"""Flat gate-level netlists: reading, pin directions from the LEF files, and each net's driver and loads."""
 
-import hashlib
 import re
 import sys
 
@@ -97,14 +96,8 @@ def is_sequential(master):
     return bool(SEQUENTIAL.match(master))
 
 
-def digest(*parts):
-    return hashlib.sha1("\x00".join(parts).encode()).hexdigest()[:20]
-
-
 class Structure:
-    """Drivers, loads and a signature for every net. A net's signature names a port, a register's output
-    pin or a constant, or else hashes the driving gate's master with its inputs' signatures, so equal
-    signatures in two netlists mean equal logic from equal leaves. Buffers are looked through."""
+    """The driver and the loads of every net."""
 
     def __init__(self, netlist, directions):
         self.netlist = netlist
@@ -126,52 +119,11 @@ class Structure:
                     self.driver[net] = (name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
-        self.signatures = {}
 
     def inputs_of(self, instance):
         master, pins = self.netlist.instances[instance]
         return sorted((pin, net) for pin, net in pins.items()
                       if net is not None and self.directions[master][pin] != "output")
-
-    def signature(self, net):
-        if net in self.signatures:
-            return self.signatures[net]
-        stack = [net]
-        while stack:
-            top = stack[-1]
-            if top in self.signatures:
-                stack.pop()
-                continue
-            if top in ("1'b0", "1'h0", "1'b1", "1'h1"):
-                self.signatures[top] = digest("CONST", top[-1])
-                stack.pop()
-                continue
-            if top in self.netlist.inputs:
-                self.signatures[top] = digest("PORT", top)
-                stack.pop()
-                continue
-            if top not in self.driver:
-                self.signatures[top] = digest("UNDRIVEN", top)
-                stack.pop()
-                continue
-            instance, pin = self.driver[top]
-            master = self.netlist.instances[instance][0]
-            if is_sequential(master):
-                self.signatures[top] = digest("REG", instance, pin)
-                stack.pop()
-                continue
-            missing = [source for _, source in self.inputs_of(instance) if source not in self.signatures]
-            if missing:
-                stack.extend(missing)
-                continue
-            inputs = self.inputs_of(instance)
-            if master.startswith("BUF") and len(inputs) == 1:
-                self.signatures[top] = self.signatures[inputs[0][1]]
-            else:
-                self.signatures[top] = digest("GATE", master, pin,
-                                              *[f"{name}={self.signatures[source]}" for name, source in inputs])
-            stack.pop()
-        return self.signatures[net]
 
     def endpoints(self):
         """{(instance or 'port', pin or port name): net} for every sequential input and output port."""

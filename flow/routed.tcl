@@ -11,6 +11,66 @@ proc route_detailed {report} {
     detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -output_drc $report -verbose 1
 }
 
+# ECO ROUNDS
+# A cell counts as unchanged while its master and location are those it had at the start of the round.
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+proc cell_states {} {
+    set states {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set states [$inst getName] [cell_state $inst]
+    }
+    return $states
+}
+
+proc net_pin_counts {} {
+    set counts {}
+    foreach net [[ord::get_db_block] getNets] {
+        dict set counts [$net getName] [$net getITermCount]
+    }
+    return $counts
+}
+
+proc unchanged {inst cells_before} {
+    set name [$inst getName]
+    return [expr {[dict exists $cells_before $name] && [dict get $cells_before $name] eq [cell_state $inst]}]
+}
+
+# Unchanged cells are locked, so that only new and resized cells move.
+proc legalize_changed {cells_before} {
+    set locked {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [unchanged $inst $cells_before]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+}
+
+# The wires of the touched nets go, the incremental global route ends and the router routes in detail.
+# Gives the router's violations.
+proc route_touched {touched report} {
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental
+
+    route_detailed $report
+    set handle [open $report]
+    set violations [regexp -all {violation type} [read $handle]]
+    close $handle
+    return $violations
+}
+
 # FILL
 # Every gap in the rows is filled from the thresholds in use, and taps stay where they are.
 proc fill_rows {} {

@@ -62,7 +62,7 @@ Layout
 
 ``flow/functional_eco.tcl`` placed the new cells in free sites with every released cell locked, hung the
 new flops on the nearest tree leaves within 8 ps of one arrival, stitched them into the chains, added the
-spare cells and routed the changed nets. ``flow/eco_repair.tcl`` then repaired setup and hold on the
+spare cells and routed the changed nets. ``flow/eco.tcl``, release 1.0's ECO round, then repaired setup and hold on the
 extracted wires, with release 1.0's cells held. The flow's own figures, from the stage summaries (before the repairs, the new paths still missed setup on the ECO stage's first extraction):
 
 .. list-table::
