@@ -58,16 +58,7 @@ legalize_changed $cells_before
 
 # TOUCHED NETS
 # A net is routed again when it gained or lost a pin, or when one of its cells is new, resized or moved.
-set touched {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [$net getITermCount]} {
-        dict set touched $name $net
-    }
-}
+set touched [nets_with_new_pins $pins_before]
 set changed {}
 foreach inst [$block getInsts] {
     if {[unchanged $inst $cells_before]} {

@@ -494,16 +494,7 @@ legalize_changed $released
 # TOUCHED NETS
 # A net whose pin count changed loses its wires and is routed again. A chain link moved to a new flop keeps
 # its net's count, and is left to the incremental route, which follows every connection made since it began.
-set touched {}
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {[$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [$net getITermCount]} {
-        dict set touched $name $net
-    }
-}
+set touched [nets_with_new_pins $pins_before]
 set moved [lmap name [dict keys $released] {expr {[unchanged [$block findInst $name] $released] ? [continue] : $name}}]
 if {[llength $moved] > 0} {
     error "eco: released cells moved or resized: [lrange $moved 0 9]"

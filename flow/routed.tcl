@@ -53,6 +53,21 @@ proc legalize_changed {cells_before} {
     }
 }
 
+# The nets that gained or lost a pin since the counts were taken, by name.
+proc nets_with_new_pins {pins_before} {
+    set touched {}
+    foreach net [[ord::get_db_block] getNets] {
+        set name [$net getName]
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $pins_before $name] || [dict get $pins_before $name] != [$net getITermCount]} {
+            dict set touched $name $net
+        }
+    }
+    return $touched
+}
+
 # The wires of the touched nets go, the incremental global route ends and the router routes in detail.
 # Gives the router's violations.
 proc route_touched {touched report} {
