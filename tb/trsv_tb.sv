@@ -924,10 +924,11 @@ module trsv_tb;
     end
   endtask
 
-  task automatic check_error();
+  // OVERRUN is expected beside the code where the deadline run says so.
+  task automatic check_error(input bit overrun = 1'b0);
     logic [31:0] status;
     int          polls = 0;
-    logic [31:0] expected = STATUS_ERROR | 32'(expected_code) << 4;
+    logic [31:0] expected = STATUS_ERROR | 32'(expected_code) << 4 | (overrun ? STATUS_OVERRUN : 32'h0);
     do begin
       reg_read(ADDR_STATUS, status);
       polls++;
@@ -1655,24 +1656,6 @@ module trsv_tb;
     note($sformatf("accesses during the solve from counted cycle %0d to %0d, within %0d to %0d", first, counted, low, high));
   endtask
 
-  // Waits for the end of an error solve and checks it as check_error does, with OVERRUN beside the code.
-  task automatic deadline_error_end(input bit overrun);
-    logic [31:0] status;
-    int          polls = 0;
-    logic [31:0] expected = STATUS_ERROR | 32'(expected_code) << 4 | (overrun ? STATUS_OVERRUN : 32'h0);
-    do begin
-      reg_read(ADDR_STATUS, status);
-      polls++;
-    end while (status[0] && polls < STATUS_POLLS);
-    if (status !== expected) begin
-      fail($sformatf("STATUS %08h after the error solve, expected %08h", status, expected));
-    end
-    reg_expect(ADDR_ERROR_BEAT, 32'(expected_beat), "ERROR_BEAT");
-    if (sol_queue.size() != 0 || bxo_queue.size() != 0) begin
-      fail("error solve sent output");
-    end
-  endtask
-
   task automatic deadline_step(input int number, input logic [31:0] step [DEADLINE_STEP_WORDS], inout int loaded);
     int          case_number = int'(step[0][3:0]);
     bit          compute_reset = step[0][8];
@@ -1716,7 +1699,7 @@ module trsv_tb;
       reg_expect(ADDR_SOLVE_CYCLES, 32'h0, "SOLVE_CYCLES after rst_n in the solve");
     end else begin
       if (expected_code != 0) begin
-        deadline_error_end(overrun);
+        check_error(overrun);
       end else begin
         check_outputs();
         if (exchange_in_count == 0 && !wait_first_sol) begin
