@@ -24,32 +24,40 @@ The 100 endpoints are the 42 new registers (clock and data) and the data inputs 
 The new registers are DEADLINE (16), OVERRUN, its step register, OVERRUN_COUNT (16), write-data capture bits
 11 to 15 on ``clk`` and request bits 11, 14 and 15 on ``reg_clk``.
 
-Three rounds were needed before the patch was right and the released paths kept their slack:
+Four layouts were needed before the patch was right and the released paths kept their slack. The first
+three have rows r21a to r21c in ``runs.csv``. Their sign-off runs were partial, each with its own output
+folder, and none was recorded:
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 40 38
+   :widths: 18 44 38
 
-   * - Round
+   * - Layout
      - What the checks found
      - Change
-   * - First layout
+   * - r21a
      - check-final: the 39 new ``clk`` flops all went into chains 3 to 5 (630 to 647 flops), and the spare
-       flops counted as in no chain. Sign-off (trial, not recorded): ``equiv`` found read-data bits 9 and 10
-       different from the 1.1 netlist, the equivalence job failed at ``reg_rdata[10]`` (exit 1), the gate-level
-       bench read wrong STALL_CYCLES, 114 nets had no parasitics, and ``rst_n`` and three unread write-data
-       pins met the new logic without a buffer.
+       flops counted as in no chain. A whole sign-off run, not recorded, failed: ``equiv`` found read-data
+       bits 9 and 10 different from the 1.1 netlist, the gate-level bench read wrong STALL_CYCLES, hold
+       missed by 11.4 ps at FF on a new scan link, 114 nets had no parasitics, and ``rst_n`` and three unread
+       write-data pins met the new logic without a buffer. The equivalence job failed at ``reg_rdata[10]``
+       (exit 1).
      - Stitching fills only chains shorter than the shortest plus eight. The chain check passes over spare
        flops. Nets are reused from the routed netlist, proved against it: 169 of its cells keep their
        synthesized names but compute other functions after the layout's repairs. New names escape their
        brackets as the released ones do. Unread ports get an input buffer.
-   * - Second layout
-     - Equivalence job exit 0. Sign-off's slack check: setup +3.9 ps, on the shift mode's one-period bound
-       from ``rst_n`` to ``u_factor_load.block_write[1]``, which had 96.6 ps in release 1.0. The new wires to
-       the ``rst_n`` buffer and the inverter behind it added 5 and 7 fF.
-     - A routed net is reused only while it keeps 12 loads or fewer, and a buffer beside the driver takes
-       the new loads of a released net loaded from more than 10 um away (49 nets).
-   * - Third layout (this record)
+   * - r21b
+     - Equivalence job exit 0. Sign-off's frozen, electrical, parasitics and slack checks passed, but setup
+       slack was +7.7 ps, on the shift mode's one-period bound from ``rst_n`` to ``response_data[29]``: eight
+       new loads on one reset-gating net.
+     - A routed net is reused only while it keeps 12 loads or fewer.
+   * - r21c
+     - The same four checks passed with setup +3.9 ps, now from ``rst_n`` to ``u_factor_load.block_write[1]``,
+       which had 96.6 ps in release 1.0. The new wires to the ``rst_n`` buffer and the inverter behind it
+       added 5 and 7 fF.
+     - A buffer beside the driver takes the new loads of a released net loaded from more than 10 um away
+       (49 nets).
+   * - r21
      - Setup +21.4 ps, hold +7.5 ps. Every check below.
      -
 

@@ -109,3 +109,34 @@ constraints and faults, on a few cores).
 
 Not run in this release run: ``make read-views``, ``make equivalence-bad`` and ``make bench-sim``, which are
 not part of ``make signoff``. All three ran on the same layout in the main checkout (r21).
+
+After the release
+-----------------
+
+A review of the change after the release merged code that it had written twice. ``flow/eco_repair.tcl``
+repeated release 1.0's ECO round, so ``flow/eco.tcl`` now takes the repair and the list of cells it may size,
+and runs every ECO round of both releases. The steps that the ECO scripts share moved into
+``flow/routed.tcl``. ``flow/picture.tcl`` draws the spare-cell map too, the netlist reader lost the structural
+signatures that the patch no longer uses, and the deadline run checks an error solve's end with the bench's
+own ``check_error``. None of this changes a check, a bound or an expected value.
+
+The flow was rebuilt from the route stage on, twice, in the main checkout (commits 7c5679e and 0c3717a).
+Release 1.0's sums were OK, and release 1.1's patch file, DEF, netlist, SPEF, the six views and the spare
+map came out identical, byte for byte, to those signed off above. check-final passed 15 of 15 and
+check-route passed. ``make bench`` and ``make bench-sim`` passed their 12 runs on 181e675, and sign-off's
+checks that read the bench and the netlists ran again on it
+(``signoff run signoff/trsv.toml --only design,bench,coverage,gatesim,faults,frozen,rebuilt -j 8 --out build/signoff/review``):
+
+.. code-block:: text
+
+   PASS  rebuilt      6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  design       14 of 14 items passed
+   PASS  coverage     3 of 3 items passed
+   PASS  frozen       5 of 5 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  faults       10 of 10 items passed
+   SIGNOFF PARTIAL trsv (not signed off): 7 passed
+
+Coverage stayed at 99.6% of lines and 99.3% of branches. The whole release run was not repeated on these
+commits.

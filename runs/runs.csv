@@ -19,5 +19,8 @@ r17,2026-12-21,views,15.2,0.0,1.4,,,26079,67535
 r18,2026-12-21,function,,,,,,,
 r19,2026-12-21,release,21.4,0.0,8.1,0,0,26079,67535
 r20,2026-12-21,release,21.4,0.0,8.1,0,0,26079,67535
+r21a,2026-12-22,eco,,,-11.4,0,0,26153,
+r21b,2026-12-22,eco,7.7,0.0,9.0,0,0,26153,
+r21c,2026-12-22,eco,3.9,0.0,9.0,0,0,26156,
 r21,2026-12-22,eco,21.4,0.0,7.5,0,0,26159,68280
 r22,2026-12-22,release,21.4,0.0,7.5,0,0,26159,68280
