@@ -5,12 +5,15 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 # against the ones just built
 CI_LAYOUT_CHECKS ?= routing,macros,grid,rebuilt
 
-.PHONY: ci ci-unit ci-layout
+.PHONY: ci ci-unit ci-layout ci-early
 
 ci-unit: model-test fp-test periphery-test bench
 
 ci-layout:
 	$(SIGNOFF) run signoff/trsv.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_JOBS) --out build/signoff/ci_layout
+
+ci-early:
+	$(SIGNOFF) run signoff/trsv.toml --early build/place/trsv.def -j $(CI_JOBS) --out build/signoff/ci_early
 
 # Each step runs as its own make call and stops the run when it fails. Wall times go to build/ci/times.txt.
 define ci_step
@@ -29,11 +32,12 @@ ci:
 	$(call ci_step,bad-inputs,$(MAKE) check-floorplan-bad check-route-bad)
 
 	# FLOW AT FULL SIZE
-	# The unit tests run beside the flow, and the netlist checks beside the layout checks, two jobs at a time.
+	# The unit tests run beside the flow, two jobs at a time. The early check, the netlist checks and the
+	# layout checks run three at a time, because the layout checks' routing check takes longest and uses
+	# few cores.
 	$(call ci_step,flow-and-unit,$(MAKE) -j 2 views ci-unit)
 	$(call ci_step,flow-checks,$(MAKE) check-release-1.0 check-floorplan check-final check-route)
-	$(call ci_step,layout-and-netlist,$(MAKE) -j 2 ci-layout equivalence scan-sim xprop-sim)
-	$(call ci_step,early,$(SIGNOFF) run signoff/trsv.toml --early build/place/trsv.def -j $(CI_JOBS) --out build/signoff/ci_early)
+	$(call ci_step,layout-netlist-early,$(MAKE) -j 3 ci-layout ci-early equivalence scan-sim xprop-sim)
 	@echo "ci: passed"
 
 # SIGN-OFF
