@@ -140,3 +140,10 @@ checks that read the bench and the netlists ran again on it
 
 Coverage stayed at 99.6% of lines and 99.3% of branches. The whole release run was not repeated on these
 commits.
+
+``.ci/run`` on a fresh clone of 590dbea, the records commit after the review, passed but took 30.5 minutes,
+over its 30-minute bound (function 206 s, flow and unit tests 637 s, flow checks 58 s, layout and netlist
+checks 630 s, early 298 s; the same steps took 199, 539, 48, 545 and 264 s on 9710209). Commit 31eaa1e runs
+the early check beside the layout and netlist checks, three jobs at a time, with every check kept. On a
+fresh clone of 31eaa1e ``.ci/run`` passed in 19.2 minutes: function 179 s, bad inputs 1 s, flow and unit
+tests 503 s, flow checks 34 s, layout, netlist and early checks 435 s.
