@@ -194,14 +194,14 @@ Addresses count 32-bit words. Unmapped addresses read as zero and ignore writes.
      - [15:0] Budget of a solve in the cycles that SOLVE_CYCLES counts. 0 turns the deadline monitor off.
    * - 0x00A
      - OVERRUN_COUNT
-     - R
-     - [15:0] Solves that overran since reset, stopping at 0xFFFF.
+     - RW
+     - [15:0] Solves that overran since reset or the last write, stopping at 0xFFFF. A write of any value clears it (release 1.2).
    * - 0x040 to 0x05F
      - BX_LIST
      - RW
      - [9:0] Unknown of each exchange-list entry.
 
-A START write or an AUTO_START beat sets STATUS.BUSY and SOLVING in the next cycle. The core starts five cycles after it, once every transfer accepted before the readies fell has reached its memory. STATUS.DONE, ERROR, ERROR_CODE and OVERRUN clear when a solve starts. The specification's Deadline monitor section gives the cycle at which OVERRUN is set. The counters hold their values until the next solve starts, and ERROR_BEAT until the next error. Register reset values are zero apart from ID.
+A START write or an AUTO_START beat sets STATUS.BUSY and SOLVING in the next cycle. The core starts five cycles after it, once every transfer accepted before the readies fell has reached its memory. STATUS.DONE, ERROR, ERROR_CODE and OVERRUN clear when a solve starts. The specification's Deadline monitor section gives the cycle at which OVERRUN is set, and the edge at which a write clears OVERRUN_COUNT. The counters hold their values until the next solve starts, and ERROR_BEAT until the next error. Register reset values are zero apart from ID.
 
 Order and contention
 --------------------
@@ -212,9 +212,11 @@ Order and contention
    * - Case
      - Outcome
    * - Register write during a solve or its output
-     - START is ignored. AUTO_START takes effect for the next ``rhs_last``. LOAD is written. DEADLINE is written and applies to the solve under way from the next cycle. BX_COUNT and BX_LIST writes are ignored. Reads return current values.
+     - START is ignored. AUTO_START takes effect for the next ``rhs_last``. LOAD is written. DEADLINE is written and applies to the solve under way from the next cycle. An OVERRUN_COUNT write clears the count, and OVERRUN and the solve go on. BX_COUNT and BX_LIST writes are ignored. Reads return current values.
    * - START written while AUTO_START starts a solve in the same cycle
      - One solve starts.
+   * - OVERRUN_COUNT write done at the edge at which the count steps
+     - The step is counted after the clear, so the count reads 1.
    * - Factor load, right-hand side or exchange in during a solve or its output
      - ``fl_ready``, ``rhs_ready`` and ``bxi_ready`` stay low from the solve's start until the last exchange-out transfer, so no bank or program word changes under a solve or before its solution has been read.
    * - Exchange in and right-hand side to one unknown

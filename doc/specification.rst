@@ -322,6 +322,15 @@ DEADLINE is compared as it stands in each cycle. A write during a solve applies 
 
 A solve that ends with an error keeps OVERRUN, and its count still steps where its last solving cycle is the one that sets OVERRUN. ``rst_n`` clears DEADLINE, OVERRUN and OVERRUN_COUNT with the other compute-side registers, and ``reg_rst_n`` alone leaves them as they are.
 
+Clearing the count
+^^^^^^^^^^^^^^^^^^
+
+From release 1.2 the scheduler clears OVERRUN_COUNT by writing it, with any value, so that each read gives the overruns since its last clear. The clear takes effect at the ``clk`` edge at which the write is done on the compute side. That is the edge that flips the response toggle, and the fourth rising edge of ``clk`` when the edge at which the first synchronizer flop takes the request toggle's change is counted as the first. OVERRUN_COUNT reads 0 from the next cycle, and ``reg_ack`` of the write rises at least two ``reg_clk`` edges later. A read requested after that ``reg_ack`` therefore sees only the overruns counted after the clear.
+
+A count step at the same edge as the clear is kept: the count reads 1 after that edge, so no overrun is lost between a read and the clear that follows it. A clear of a saturated count gives 0, or 1 with a step at its edge, and counting then goes on as before.
+
+A clear during a solve changes only the count. OVERRUN, DEADLINE and the solve go on, and an overrun later in that solve counts from the cleared value. A clear write cut short by ``rst_n`` is served again after the reset, like any access, and then clears the count that the reset has already cleared. ``reg_rst_n`` alone does not clear the count, and a clear write that it cuts short is done exactly once or not at all.
+
 Clocks, resets and modes
 ------------------------
 
