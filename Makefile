@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include flow/flow.mk
+include eco/eco.mk
 include tools/equivalence.mk
 include model/model.mk
 include tb/bench.mk

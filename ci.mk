@@ -1,17 +1,36 @@
 SIGNOFF ?= signoff
 CI_JOBS ?= 8
 CI_CHECKS ?= lock,design,bench,coverage,mutants
+# Earlier releases get the quick function checks, beside the latest release's whole set.
+CI_EARLIER_CHECKS ?= lock,design,bench
+CI_EARLIER_JOBS ?= 3
+
+# RELEASES
+# One sign-off configuration for each release, the latest last. The layout checks read the latest.
+SIGNOFF_CONFIGS ?= trsv trsv_1_1
+SIGNOFF_LATEST = $(lastword $(SIGNOFF_CONFIGS))
+SIGNOFF_EARLIER = $(filter-out $(SIGNOFF_LATEST),$(SIGNOFF_CONFIGS))
+RELEASE_SOURCES = build/source_1_1.json
 # Unrouted nets, illegal macros and unconnected supplies on the routed layout, and the committed views
 # against the ones just built
 CI_LAYOUT_CHECKS ?= routing,macros,grid,rebuilt
 
-.PHONY: ci ci-unit ci-layout ci-early
+.PHONY: ci ci-function ci-unit ci-layout ci-early
 
-ci-unit: model-test fp-test periphery-test bench
+ci-function: $(addprefix ci-function-,$(SIGNOFF_CONFIGS))
+
+ci-function-$(SIGNOFF_LATEST): $(RELEASE_SOURCES)
+	$(SIGNOFF) run signoff/$(SIGNOFF_LATEST).toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci_$(SIGNOFF_LATEST)
+
+$(addprefix ci-function-,$(SIGNOFF_EARLIER)): ci-function-%: $(RELEASE_SOURCES)
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_EARLIER_CHECKS) -j $(CI_EARLIER_JOBS) --out build/signoff/ci_$*
+
+ci-unit: model-test fp-test periphery-test bench release-tests
 
 ci-layout:
-	$(SIGNOFF) run signoff/trsv.toml --only $(CI_LAYOUT_CHECKS) -j $(CI_JOBS) --out build/signoff/ci_layout
+	$(SIGNOFF) run signoff/$(SIGNOFF_LATEST).toml --only $(CI_LAYOUT_CHECKS) -j $(CI_JOBS) --out build/signoff/ci_layout
 
+# Every release shares release 1.0's placement, which the early check reads.
 ci-early:
 	$(SIGNOFF) run signoff/trsv.toml --early build/place/trsv.def -j $(CI_JOBS) --out build/signoff/ci_early
 
@@ -28,7 +47,8 @@ ci:
 	@: > build/ci/times.txt
 
 	# FUNCTION
-	$(call ci_step,function,$(SIGNOFF) run signoff/trsv.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci)
+	# Every release's configuration, side by side, from the source copies of the ECO releases.
+	$(call ci_step,function,$(MAKE) -j 3 ci-function)
 	$(call ci_step,bad-inputs,$(MAKE) check-floorplan-bad check-route-bad)
 
 	# FLOW AT FULL SIZE
@@ -36,26 +56,51 @@ ci:
 	# layout checks run three at a time, because the layout checks' routing check takes longest and uses
 	# few cores.
 	$(call ci_step,flow-and-unit,$(MAKE) -j 2 views ci-unit)
-	$(call ci_step,flow-checks,$(MAKE) check-release-1.0 check-floorplan check-final check-route)
+	$(call ci_step,flow-checks,$(MAKE) check-release-1.0 check-release-1.1 check-floorplan check-final check-route)
 	$(call ci_step,layout-netlist-early,$(MAKE) -j 3 ci-layout ci-early equivalence scan-sim xprop-sim)
 	@echo "ci: passed"
 
 # SIGN-OFF
-# The layout to GDS and the hand-off views, the project's own checks of what sign-off does not measure, and
-# the whole sign-off run with the release bars. Stages whose inputs have not changed are kept, so a clean
-# rebuild needs an empty build folder. At a release no item may be open, and the main figures must lie
-# within 2% of runs/signoff.csv, so anything that misses fails the run; only SIGNOFF PASS is signed off.
-# A change that moves those figures is recorded first by make signoff-record, in a whole run of its own.
-.PHONY: signoff signoff-record own-checks
+# The layout of every release to GDS and the hand-off views, the project's own checks of what sign-off does
+# not measure, and one whole sign-off run for each release with the release bars, side by side. Stages
+# whose inputs have not changed are kept, so a clean rebuild needs an empty build folder. At a release no
+# item may be open, and the main figures must lie within 2% of runs/signoff.csv, so anything that misses
+# fails the run; only SIGNOFF PASS is signed off. A change that moves those figures is recorded first by
+# make signoff-record, in a whole run of its own (SIGNOFF_CONFIGS names the releases to record).
+# SIGNOFF_PARALLEL runs side by side, each with SIGNOFF_JOBS jobs, share the machine's cores and memory.
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_JOBS ?= 5
+
+.PHONY: signoff signoff-record own-checks layouts
+
+layouts:
+	$(MAKE) views picture release-gds
 
 own-checks:
-	$(MAKE) check-release-1.0 check-floorplan check-final check-route bench scan-sim xprop-sim equivalence
+	$(MAKE) check-release-1.0 check-release-1.1 check-floorplan check-final check-route bench release-tests \
+	    scan-sim xprop-sim equivalence
+
+# $(1) is the configuration, $(2) the bar. Each run writes its own log, whose verdict is shown.
+define signoff_release
+	@mkdir -p build/signoff
+	@echo "signoff $(1): running"
+	@$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) $(2) > build/signoff/$(1)_$(subst -,,$(2)).txt 2>&1; \
+	status=$$?; \
+	tail -n 1 build/signoff/$(1)_$(subst -,,$(2)).txt; \
+	exit $$status
+endef
+
+signoff-release-%: $(RELEASE_SOURCES)
+	$(call signoff_release,$*,--release)
+
+signoff-record-%: $(RELEASE_SOURCES)
+	$(call signoff_release,$*,--record)
 
 signoff:
-	$(MAKE) views picture
+	$(MAKE) layouts
 	$(MAKE) own-checks
-	$(SIGNOFF) run signoff/trsv.toml -j $(CI_JOBS) --release
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-release-,$(SIGNOFF_CONFIGS))
 
 signoff-record:
-	$(MAKE) views picture
-	$(SIGNOFF) run signoff/trsv.toml -j $(CI_JOBS) --record
+	$(MAKE) layouts
+	$(MAKE) -k -j $(SIGNOFF_PARALLEL) $(addprefix signoff-record-,$(SIGNOFF_CONFIGS))

@@ -72,8 +72,7 @@
       "+test=backpressure",
       "+test=reset_compute",
       "+test=reset_register",
-      "+test=ports",
-      "+test=deadline"
+      "+test=ports"
     ],
     "timescale": "1ns/1ps"
   },

@@ -15,8 +15,6 @@ SDC_FILE ?= constraints/trsv_func.sdc
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 NETLIST ?= build/synth/trsv.v
 LAST_STAGE ?= hold_1_1
-# Release 1.0 is rebuilt from its own register block, and release 1.1 changes it by functional ECO.
-RELEASE_1_0_RTL = $(subst rtl/trsv_csr.sv,release/1.0/trsv_csr.sv,$(RTL_FILES))
 
 export PLATFORM_DIR FLOW_VT MACROS SDC_FILE RTL_FILES CORE_UTILIZATION CORE_ROWS PLACE_DENSITY NETLIST
 export SIGNAL_LAYERS CLOCK_LAYERS CTS_OPTIONS SETUP_MARGIN ECO_SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_HOLD_OPTIONS
@@ -41,7 +39,8 @@ endef
 FORCE:
 
 # SYNTHESIS
-# build/synth holds release 1.0, from which the layout is built, and build/synth_1_1 the current RTL.
+# build/synth holds release 1.0, from which the layout is built, and build/synth_1_1 release 1.1, from its
+# source copy.
 synth: build/synth/trsv.v build/synth_1_1/trsv.v
 
 define synthesize
@@ -53,16 +52,16 @@ define synthesize
 endef
 
 build/synth/inputs.sum: FORCE
-	$(call input_sum,$(RELEASE_1_0_RTL) $(SDC_FILE) tools/synth.tcl,$(SYNTH_VT) $(MACROS))
-
-build/synth/trsv.v: build/synth/inputs.sum
-	$(call synthesize,synth,$(RELEASE_1_0_RTL))
-
-build/synth_1_1/inputs.sum: FORCE
 	$(call input_sum,$(RTL_FILES) $(SDC_FILE) tools/synth.tcl,$(SYNTH_VT) $(MACROS))
 
+build/synth/trsv.v: build/synth/inputs.sum
+	$(call synthesize,synth,$(RTL_FILES))
+
+build/synth_1_1/inputs.sum: build/source_1_1.json FORCE
+	$(call input_sum,$(RTL_FILES_1_1) $(SDC_FILE) tools/synth.tcl,$(SYNTH_VT) $(MACROS))
+
 build/synth_1_1/trsv.v: build/synth_1_1/inputs.sum
-	$(call synthesize,synth_1_1,$(RTL_FILES))
+	$(call synthesize,synth_1_1,$(RTL_FILES_1_1))
 
 # FLOORPLAN
 floorplan: build/floorplan/trsv.odb
@@ -196,6 +195,13 @@ build/eco_1_1/new_cells.txt: build/eco_1_1/trsv.odb
 $(eval $(call eco_repair_stage,setup_1_1,eco_1_1,setup))
 $(eval $(call eco_repair_stage,hold_1_1,setup_1_1,hold))
 
+# RELEASE 1.1
+# The layout that release 1.2 starts from must be release 1.1's, byte for byte.
+.PHONY: check-release-1.1
+
+check-release-1.1: build/hold_1_1/trsv.odb
+	sha256sum --check release/1.1/layout.sha256
+
 # The scan chains of the last stage.
 SCAN_CHAINS_BUILT = $(if $(filter %_1_1,$(LAST_STAGE)),build/eco_1_1/scan_chains.txt,build/stitch/scan_chains.txt)
 
@@ -258,16 +264,34 @@ release-views: $(addprefix build/views/,$(RELEASED_VIEWS))
 	cp $^ views/
 
 # The layer map and cell LEFs come from the platform; the macros have no GDS and stay empty.
-build/views/trsv.gds: build/views/inputs.sum
+# $(1) is the stage whose DEF is streamed, $(2) the GDS file.
+define stream_gds
+	@mkdir -p $(dir $(2))
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	    --output build/$(LAST_STAGE)/trsv.lyt --reference-dir build/$(LAST_STAGE) \
+	    --output build/$(1)/trsv.lyt --reference-dir build/$(1) \
 	    --lef-files $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	    $(foreach tag,$(FLOW_VT),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	    $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
-	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=trsv -rd in_def=build/$(LAST_STAGE)/trsv.def \
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=trsv -rd in_def=build/$(1)/trsv.def \
 	    -rd in_files="$(foreach tag,$(FLOW_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)" \
-	    -rd seal_file= -rd layer_map= -rd tech_file=build/$(LAST_STAGE)/trsv.lyt -rd out_file=$@ \
-	    -r $(FLOW_HOME)/util/def2stream.py > build/views/gds_log.txt 2>&1 || { tail -n 20 build/views/gds_log.txt; exit 1; }
+	    -rd seal_file= -rd layer_map= -rd tech_file=build/$(1)/trsv.lyt -rd out_file=$(2) \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(2).log 2>&1 || { tail -n 20 $(2).log; exit 1; }
+endef
+
+build/views/trsv.gds: build/views/inputs.sum
+	$(call stream_gds,$(LAST_STAGE),$@)
+
+# EARLIER RELEASES
+# Each earlier release keeps its own GDS, which its sign-off configuration reads.
+.PHONY: release-gds
+
+release-gds: build/release_1_0/trsv.gds build/release_1_1/trsv.gds
+
+build/release_1_0/trsv.gds: build/eco/trsv.odb
+	$(call stream_gds,eco,$@)
+
+build/release_1_1/trsv.gds: build/hold_1_1/trsv.odb
+	$(call stream_gds,hold_1_1,$@)
 
 # PICTURE
 # The layout, and the map of the spare cells and the ECO's own cells.

@@ -1,5 +1,3 @@
-import copy
-import itertools
 import random
 import sys
 from dataclasses import dataclass, field
@@ -7,7 +5,7 @@ from pathlib import Path
 
 import timing
 from packer import Options, Packer, PackError, bank, pack
-from trsv_model import (BAD_HEADER, DeadlineMonitor, EMPTY_ENTRY, ERROR_NAMES, EXCHANGE_ENTRIES, LANES, MAX_BEATS, OPEN_ROW, RHS_BEATS,
+from trsv_model import (BAD_HEADER, EMPTY_ENTRY, ERROR_NAMES, EXCHANGE_ENTRIES, LANES, MAX_BEATS, OPEN_ROW, RHS_BEATS,
                         ROW_AT_END, SLOT_BUSY, SLOT_FREE, STREAM_WORDS, UNKNOWNS, WATCHDOG, WINDOW_ENTRIES, Header, Image,
                         IndexWord, case_vector, exchange_out, math_reference, run, solution_lines)
 
@@ -924,138 +922,6 @@ def exchange_case():
 
 # OUTPUT
 
-# DEADLINE STEPS
-# The testbench's deadline run solves three cases in turn and takes its register values from deadline.hex.
-# A DEADLINE value there is a number, or an offset from L, the length of the step's case in solving cycles,
-# which the testbench measures on the case's first solve with the monitor off. The expectations of a step
-# hold for every length of its case from DEADLINE_LENGTHS and every placing of the accesses during the solve
-# within the step's window of counted cycles, and the generator checks that.
-
-DEADLINE_FILE = "deadline.hex"
-DEADLINE_CASES = ["good_small", "error_7", "workload"]
-DEADLINE_LENGTHS = {"good_small": (64, 4000), "error_7": (1025, 4000), "workload": (1000, 4000)}
-DEADLINE_WINDOW = (32, 880)
-NO_VALUE = 1 << 31
-FROM_LENGTH = 1 << 16
-
-
-@dataclass
-class DeadlineStep:
-    text: str
-    case: str
-    before: object = None               # written before the start: a number, ("L", offset) or None
-    writes: tuple = ()                  # written during the solve, each followed by a STATUS read
-    window: tuple = None                # counted cycles that hold the accesses during the solve
-    compute_reset: bool = False         # rst_n after the accesses during the solve
-    register_reset: bool = False        # reg_rst_n after the solve
-
-
-def deadline_plan():
-    window = DEADLINE_WINDOW
-    return [
-        DeadlineStep("monitor off, gives L", "good_small", before=0),
-        DeadlineStep("solved again, SOLVE_CYCLES reads L", "good_small"),
-        DeadlineStep("DEADLINE at L - 1, set by the last cycle", "good_small", before=("L", -1)),
-        DeadlineStep("DEADLINE at L, the budget met", "good_small", before=("L", 0)),
-        DeadlineStep("DEADLINE at L + 1", "good_small", before=("L", 1)),
-        DeadlineStep("DEADLINE at 0xFFFF", "good_small", before=0xFFFF),
-        DeadlineStep("DEADLINE at 1, then reg_rst_n alone", "good_small", before=1, register_reset=True),
-        DeadlineStep("DEADLINE at 0, monitor off", "good_small", before=0),
-        DeadlineStep("monitor off, gives L", "error_7"),
-        DeadlineStep("DEADLINE at L", "error_7", before=("L", 0)),
-        DeadlineStep("DEADLINE at L - 1, set by the cycle that ends in the error", "error_7", before=("L", -1)),
-        DeadlineStep("DEADLINE at 16, counted once", "error_7", before=16),
-        DeadlineStep("DEADLINE at L after an overrun", "good_small", before=("L", 0)),
-        DeadlineStep("monitor off, gives L", "workload", before=0),
-        DeadlineStep("16 written below the count during the solve, then 0", "workload", writes=(16, 0), window=window),
-        DeadlineStep("DEADLINE at L - 100, and L written before it is reached", "workload", before=("L", -100),
-                     writes=(("L", 0),), window=window),
-        DeadlineStep("DEADLINE at 16, OVERRUN read during the solve, then rst_n", "error_7", before=16,
-                     window=window, compute_reset=True),
-        DeadlineStep("after rst_n", "good_small"),
-    ]
-
-
-def deadline_value(value, length):
-    if isinstance(value, tuple):
-        return (length + value[1]) & 0xFFFF
-    return value
-
-
-def deadline_code(value):
-    if value is None:
-        return NO_VALUE
-    if isinstance(value, tuple):
-        return FROM_LENGTH | value[1] & 0xFFFF
-    return value
-
-
-# Counted cycles of the accesses during the solve, in order: each write and the STATUS read after it, or
-# one read where the step writes nothing.
-def deadline_placings(step):
-    if step.window is None:
-        return [()]
-    low, high = step.window
-    points = sorted({low, low + 1, low + 2, high - 2, high - 1, high} | set(range(low, high, (high - low) // 8)))
-    return list(itertools.combinations(points, 2 * len(step.writes) or 1))
-
-
-def deadline_step(monitor, step, length, placing):
-    writes = [(placing[2 * n], deadline_value(value, length)) for n, value in enumerate(step.writes)]
-    reads = placing[1::2] if step.writes else placing
-    if step.before is not None:
-        monitor.write(deadline_value(step.before, length))
-    monitor.solve(length, writes, reads, reset_at=placing[-1] + 1 if step.compute_reset else None)
-    if step.register_reset:
-        monitor.register_reset()
-    return monitor.count, monitor.overrun, tuple(monitor.seen)
-
-
-def deadline_lines():
-    samples = {case: [low, low + 1, low + 2, (low + high) // 2, high] for case, (low, high) in DEADLINE_LENGTHS.items()}
-    variants = [({case: samples[case][k] for case in DEADLINE_CASES}, DeadlineMonitor()) for k in range(5)]
-    measured = set()
-    held = 0
-    held_case = None
-    lines = []
-    for number, step in enumerate(deadline_plan()):
-        if step.case not in measured:
-            if step.writes or (held if step.before is None else step.before) != 0:
-                raise ValueError(f"deadline step {number}: the first solve of {step.case} must have the monitor off")
-            measured.add(step.case)
-        for value in (step.before,) + step.writes:
-            if value is not None:
-                held, held_case = value, step.case
-        if step.compute_reset:
-            held, held_case = 0, None
-        if isinstance(held, tuple) and held_case != step.case:
-            raise ValueError(f"deadline step {number}: DEADLINE is an offset from the length of another case")
-
-        outcomes = set()
-        for lengths, monitor in variants:
-            length = lengths[step.case]
-            for placing in deadline_placings(step):
-                trial = copy.deepcopy(monitor)
-                outcomes.add(deadline_step(trial, step, length, placing))
-                if trial.deadline != deadline_value(held, length):
-                    raise ValueError(f"deadline step {number}: DEADLINE {trial.deadline} for a length of {length}")
-            deadline_step(monitor, step, length, deadline_placings(step)[0])
-        if len(outcomes) != 1:
-            raise ValueError(f"deadline step {number}: the outcome depends on the length or the placing: {outcomes}")
-        count, overrun, seen = outcomes.pop()
-
-        window = step.window or (0, 0)
-        shortest, longest = DEADLINE_LENGTHS[step.case]
-        writes = [deadline_code(value) for value in step.writes] + [NO_VALUE] * (2 - len(step.writes))
-        words = [DEADLINE_CASES.index(step.case) | step.compute_reset << 8 | step.register_reset << 9,
-                 deadline_code(step.before), writes[0], writes[1], window[1] << 16 | window[0],
-                 longest << 16 | shortest, deadline_code(held),
-                 count | overrun << 16 | sum(bit << (17 + n) for n, bit in enumerate(seen))]
-        lines.append(f"// step {number}, {step.case}: {step.text}")
-        lines += [f"{word:08x}" for word in words]
-    return lines
-
-
 def all_cases():
     cases = [workload_case(),
              chain_window_case("chain_window_short", 8, 101), chain_window_case("chain_window_long", 24, 102),
@@ -1121,7 +987,6 @@ def write_cases(cases):
         folder.mkdir(parents=True, exist_ok=True)
         for name, lines in case_files(case).items():
             (folder / name).write_text("\n".join([COMMENT] + lines) + "\n")
-    (CASES / DEADLINE_FILE).write_text("\n".join([COMMENT] + deadline_lines()) + "\n")
 
 
 def describe(case):
@@ -1145,9 +1010,6 @@ def stale_files(cases):
             if not path.exists() or path.read_text() != "\n".join([COMMENT] + lines) + "\n":
                 stale.append(case.name)
                 break
-    path = CASES / DEADLINE_FILE
-    if not path.exists() or path.read_text() != "\n".join([COMMENT] + deadline_lines()) + "\n":
-        stale.append(DEADLINE_FILE)
     return stale
 
 

@@ -14,8 +14,6 @@ model-test:
 	! python3 model/packer.py --bad > $(MODEL_BUILD)/packer_bad.log
 	python3 model/queue_bound.py
 	! python3 model/queue_bound.py --bad > $(MODEL_BUILD)/queue_bound_bad.log
-	python3 model/trsv_model.py --monitor
-	! python3 model/trsv_model.py --monitor --bad > $(MODEL_BUILD)/monitor_bad.log
 	python3 model/generate.py --check
 	python3 model/trsv_model.py tests/cases/*/
 	rm -rf $(MODEL_BUILD)/corrupt

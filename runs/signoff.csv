@@ -2,16 +2,32 @@ name,figure,value
 trsv,bench_refill16_solve_cycles,150
 trsv,bench_result_cycles,14
 trsv,bench_solve_cycles,1070
-trsv,cell_area_um2,10077.5
+trsv,cell_area_um2,9997.62
 trsv,core_area_um2,39892.6
 trsv,die_area_um2,40956.4
-trsv,excepted_endpoints,2392
+trsv,excepted_endpoints,2250
 trsv,exceptions,16
-trsv,hold_slack_ns,0.007482
+trsv,hold_slack_ns,0.008143
 trsv,max_delays_ns,0.833
 trsv,period_ns,0.833
-trsv,power_mw,154.774
-trsv,setup_slack_ns,0.021369
-trsv,synth_cells,58530
-trsv,timed_endpoints,42979
-trsv,wire_length_um,610057
+trsv,power_mw,154.679
+trsv,setup_slack_ns,0.021407
+trsv,synth_cells,55521
+trsv,timed_endpoints,42792
+trsv,wire_length_um,604074
+trsv-1.1,bench_refill16_solve_cycles,150
+trsv-1.1,bench_result_cycles,14
+trsv-1.1,bench_solve_cycles,1070
+trsv-1.1,cell_area_um2,10077.5
+trsv-1.1,core_area_um2,39892.6
+trsv-1.1,die_area_um2,40956.4
+trsv-1.1,excepted_endpoints,2392
+trsv-1.1,exceptions,16
+trsv-1.1,hold_slack_ns,0.007482
+trsv-1.1,max_delays_ns,0.833
+trsv-1.1,period_ns,0.833
+trsv-1.1,power_mw,154.774
+trsv-1.1,setup_slack_ns,0.021369
+trsv-1.1,synth_cells,58530
+trsv-1.1,timed_endpoints,42979
+trsv-1.1,wire_length_um,610057

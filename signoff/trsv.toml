@@ -1,100 +1,14 @@
-include = "signoff/trsv.limits.toml"
+include = ["signoff/trsv.limits.toml", "signoff/trsv.common.toml"]
 design = "design.json"
 patience = 3
 
+# RELEASE 1.0
+# The layout as frozen, which every later release starts from. Modes, macros, crossings, scan and the
+# structure allowances common to every release stand in the included file.
 [files]
-synth = "build/synth_1_1/trsv.v"
-def = "build/hold_1_1/trsv.def"
-gds = "build/views/trsv.gds"
-
-# RELEASE 1.1
-# A functional ECO on release 1.0's routed layout, which the flow rebuilds and make check-release-1.0 holds
-# to its sums. The patch and the spare cells only add cells.
-[frozen]
-start = "build/eco/trsv.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the chip's top level keeps its floorplan and its view of the block, so release 1.0's pins, outline and placed cells stay"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/trsv_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/trsv_shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/models/trsv_memory_quiet.sv", "tb/models/trsv_single_port_model.sv", "tb/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/trsv_memory_quiet.sv", "tb/models/trsv_single_port_model.sv", "tb/models/fakeram_256x64.sv"]
-
-[[macro]]
-name = "fakeram7_256x32"
-model = ["tb/models/trsv_memory_quiet.sv", "tb/models/trsv_single_port_model.sv", "tb/models/fakeram7_256x32.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["tb/models/trsv_memory_quiet.sv", "tb/models/fakeregfile_128x64.sv"]
-
-# RELEASED VIEWS
-# What the chip's top level reads, committed in views/ by make release-views.
-[[rebuilt]]
-committed = "views/trsv.lef"
-built = "build/views/trsv.lef"
-
-[[rebuilt]]
-committed = "views/trsv_slow.lib"
-built = "build/views/trsv_slow.lib"
-
-[[rebuilt]]
-committed = "views/trsv_fast.lib"
-built = "build/views/trsv_fast.lib"
-
-[[rebuilt]]
-committed = "views/trsv_func.sdc"
-built = "build/views/trsv_func.sdc"
-
-[[rebuilt]]
-committed = "views/trsv_shift.sdc"
-built = "build/views/trsv_shift.sdc"
-
-[[rebuilt]]
-committed = "views/scan_chains.txt"
-built = "build/views/scan_chains.txt"
-
-# CROSSINGS
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "reg_rst_n"]
-modes = ["func"]
-reason = "reset pins, each synchronized by two flops in both clock domains"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_regport.request_toggle", "u_csr.response_toggle"]
-reason = "register-port handshake toggles, each into a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regport.request_write", "u_regport.request_address", "u_regport.request_data"]
-reason = "request held from the toggle's change until the response returns; taken when the synchronized request toggle differs from the last one seen"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_csr.response_data"]
-reason = "read data written with the response toggle and held until the next request; taken when the synchronized response toggle equals the request toggle"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops and chains are inserted and stitched after the floorplan"
+synth = "build/synth/trsv.v"
+def = "build/eco/trsv.def"
+gds = "build/release_1_0/trsv.gds"
 
 # POWER
 [power]
@@ -102,66 +16,6 @@ workload = "test=workload"
 
 # STRUCTURE
 [[allow]]
-what = "constant_output"
-names = ["bxo_data[42]", "bxo_data[43]", "bxo_data[44]", "bxo_data[45]", "bxo_data[46]", "bxo_data[47]", "bxo_data[48]", "bxo_data[49]", "bxo_data[50]", "bxo_data[51]", "bxo_data[52]", "bxo_data[53]", "bxo_data[54]", "bxo_data[55]", "bxo_data[56]", "bxo_data[57]", "bxo_data[58]", "bxo_data[59]", "bxo_data[60]", "bxo_data[61]", "bxo_data[62]", "bxo_data[63]"]
-reason = "exchange-out bits 63:42 are zero by the interface's format"
-
-[[allow]]
 what = "unread_input"
-names = ["bxi_data[42]", "bxi_data[43]", "bxi_data[44]", "bxi_data[45]", "bxi_data[46]", "bxi_data[47]", "bxi_data[48]", "bxi_data[49]", "bxi_data[50]", "bxi_data[51]", "bxi_data[52]", "bxi_data[53]", "bxi_data[54]", "bxi_data[55]", "bxi_data[56]", "bxi_data[57]", "bxi_data[58]", "bxi_data[59]", "bxi_data[60]", "bxi_data[61]", "bxi_data[62]", "bxi_data[63]"]
-reason = "exchange-in bits 63:42 are ignored by the interface's format"
-
-[[allow]]
-what = "unread_input"
-names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "no register has a bit at these write-data positions (DEADLINE, the widest, uses 15:0)"
-
-# RETIMED REGISTERS
-[[retimed]]
-registers = ["u_gather.q_pos*", "u_gather.s_pos*"]
-reason = "the register-by-register comparison finds next-state differences in the item queue's and prefetch slots' position bits (q_pos gains an enable in synthesis); the equivalence job (make equivalence), which compares the netlist with registers unpaired, proves the synthesized and routed netlists equal to the RTL at every output and macro pin"
-
-# FAULTS
-# Mutants of the deadline monitor, each caught by a bench run. The count's limit cannot be reached in a bench
-# run, so its two mutants are caught by the unit test, which starts from a forced count.
-[[fault]]
-patch = "tests/faults/deadline_compare_strict.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/deadline_zero_monitors.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/overrun_kept_at_start.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/overrun_count_every_cycle.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/status_overrun_zero.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/deadline_write_address.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/deadline_bit15_dropped.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/deadline_write_while_idle.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/overrun_count_wraps.patch"
-command = "make periphery-verilator-deadline"
-says = "saturated count after another overrun"
-
-[[fault]]
-patch = "tests/faults/overrun_count_stops_early.patch"
-command = "make periphery-verilator-deadline"
-says = "count at its limit"
+names = ["reg_wdata[11]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "no register has a bit at these write-data positions (LOAD uses 10:0 and 13:12)"

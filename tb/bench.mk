@@ -1,7 +1,7 @@
 BENCH_BUILD := build/tb
 BENCH_JOBS ?= 2
 BENCH_PERIOD := 0.833
-BENCH_RUNS := workload chains refill16 hazards random errors fp backpressure reset_compute reset_register ports deadline
+BENCH_RUNS := workload chains refill16 hazards random errors fp backpressure reset_compute reset_register ports
 BENCH_SOURCES := $(shell cat tb/bench.f)
 BENCH_VERILOG ?= $(FLOW_HOME)/platforms/asap7/verilog
 # Own models of the memory macros, with the enable checks, for every simulation of the block

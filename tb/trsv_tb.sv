@@ -13,8 +13,6 @@ module trsv_tb;
   localparam logic [11:0] ADDR_ERROR_BEAT   = 12'h006;
   localparam logic [11:0] ADDR_SOLVE_COUNT  = 12'h007;
   localparam logic [11:0] ADDR_BX_COUNT     = 12'h008;
-  localparam logic [11:0] ADDR_DEADLINE     = 12'h009;
-  localparam logic [11:0] ADDR_OVERRUN_COUNT = 12'h00A;
   localparam logic [11:0] ADDR_BX_LIST      = 12'h040;
 
   localparam logic [31:0] ID_VALUE       = 32'h5452_5356;
@@ -24,7 +22,6 @@ module trsv_tb;
   localparam logic [31:0] STATUS_SOLVING = 32'h2;
   localparam logic [31:0] STATUS_DONE    = 32'h4;
   localparam logic [31:0] STATUS_ERROR   = 32'h8;
-  localparam logic [31:0] STATUS_OVERRUN = 32'h80;
 
   // LIMITS
   localparam int RHS_BEATS      = 256;
@@ -924,11 +921,10 @@ module trsv_tb;
     end
   endtask
 
-  // OVERRUN is expected beside the code where the deadline run says so.
-  task automatic check_error(input bit overrun = 1'b0);
+  task automatic check_error();
     logic [31:0] status;
     int          polls = 0;
-    logic [31:0] expected = STATUS_ERROR | 32'(expected_code) << 4 | (overrun ? STATUS_OVERRUN : 32'h0);
+    logic [31:0] expected = STATUS_ERROR | 32'(expected_code) << 4;
     do begin
       reg_read(ADDR_STATUS, status);
       polls++;
@@ -1404,12 +1400,12 @@ module trsv_tb;
     bit          ok;
     int          measured;
     logic [31:0] data;
-    logic [11:0] unmapped [9] = '{12'h00B, 12'h00F, 12'h03F, 12'h060, 12'h7FF, 12'h808, 12'h809, 12'h80A, 12'h848};
+    logic [11:0] unmapped [7] = '{12'h009, 12'h00F, 12'h03F, 12'h060, 12'h7FF, 12'h808, 12'h848};
 
     // RESET VALUES
     current_case = "registers";
     reg_expect(ADDR_ID, ID_VALUE, "ID");
-    for (logic [11:0] address = ADDR_CTRL; address <= ADDR_OVERRUN_COUNT; address++) begin
+    for (logic [11:0] address = ADDR_CTRL; address <= ADDR_BX_COUNT; address++) begin
       reg_expect(address, 32'h0, "reset value");
     end
     for (int i = 0; i < 32; i++) begin
@@ -1424,12 +1420,6 @@ module trsv_tb;
     reg_expect(ADDR_LOAD, 32'h0000_37FF, "LOAD bits");
     reg_write(ADDR_BX_COUNT, 32'hFFFF_FFD5);
     reg_expect(ADDR_BX_COUNT, 32'h15, "BX_COUNT bits");
-    reg_write(ADDR_DEADLINE, 32'hFFFF_FFFF);
-    reg_expect(ADDR_DEADLINE, 32'h0000_FFFF, "DEADLINE bits");
-    reg_write(ADDR_DEADLINE, 32'h5A5A_A5C3);
-    reg_expect(ADDR_DEADLINE, 32'h0000_A5C3, "DEADLINE bits");
-    reg_write(ADDR_DEADLINE, 32'hA5A5_5A3C);
-    reg_expect(ADDR_DEADLINE, 32'h0000_5A3C, "DEADLINE bits");
     for (int i = 0; i < 32; i++) begin
       reg_write(ADDR_BX_LIST + 12'(i), i == 0 ? 32'hFFFF_FFFF : 32'(i * 37 % 1024) | 32'hFFFF_FC00);
     end
@@ -1443,14 +1433,12 @@ module trsv_tb;
     for (logic [11:0] address = ADDR_SOLVE_CYCLES; address <= ADDR_SOLVE_COUNT; address++) begin
       reg_write(address, 32'hFFFF_FFFF);
     end
-    reg_write(ADDR_OVERRUN_COUNT, 32'hFFFF_FFFF);
     reg_expect(ADDR_ID, ID_VALUE, "ID after a write");
     for (logic [11:0] address = ADDR_STATUS; address <= ADDR_SOLVE_COUNT; address++) begin
       if (address != ADDR_LOAD) begin
         reg_expect(address, 32'h0, "read-only register after a write");
       end
     end
-    reg_expect(ADDR_OVERRUN_COUNT, 32'h0, "OVERRUN_COUNT after a write");
     foreach (unmapped[i]) begin
       reg_write(unmapped[i], 32'hFFFF_FFFF);
       reg_expect(unmapped[i], 32'h0, "unmapped address");
@@ -1458,8 +1446,6 @@ module trsv_tb;
     reg_expect(ADDR_BX_COUNT, 32'h15, "BX_COUNT after unmapped writes");
     reg_expect(ADDR_BX_LIST + 12'd8, 32'(8 * 37), "BX_LIST[8] after unmapped writes");
     reg_expect(ADDR_LOAD, 32'h0000_37FF, "LOAD after unmapped writes");
-    reg_expect(ADDR_DEADLINE, 32'h0000_5A3C, "DEADLINE after unmapped writes");
-    reg_write(ADDR_DEADLINE, 32'h0);
 
     // LOAD POINTER WRAP
     current_case = "load pointer";
@@ -1603,156 +1589,6 @@ module trsv_tb;
     reg_expect(ADDR_SOLVE_COUNT, 32'(solves), "SOLVE_COUNT after the solve that follows the output in test_mode");
   endtask
 
-  // DEADLINE MONITOR
-  // The steps, their DEADLINE values and the expected monitor come from deadline.hex, which the reference
-  // model writes, eight words a step. A value there is absolute, or an offset from L (bit 16), where L is
-  // the SOLVE_CYCLES of the case's first solve, which runs with the monitor off.
-  localparam int    DEADLINE_STEP_WORDS = 8;
-  localparam string DEADLINE_CASES [3] = '{"good_small", "error_7", "workload"};
-
-  int deadline_length [3];
-
-  function automatic logic [31:0] deadline_value(input logic [31:0] code, input int length);
-    if (code[16]) begin
-      return 32'(16'(length + int'($signed(code[15:0]))));
-    end
-    return {16'h0, code[15:0]};
-  endfunction
-
-  // Accesses during the solve must fall between the counted cycles low and high, for which the model
-  // gives one outcome. SOLVE_CYCLES is read before the first of them and after the last.
-  task automatic deadline_during_solve(input logic [31:0] step [DEADLINE_STEP_WORDS], input int length);
-    int          low = int'(step[4][15:0]);
-    int          high = int'(step[4][31:16]);
-    int          polls = 0;
-    logic [31:0] counted;
-    logic [31:0] first;
-    do begin
-      reg_read(ADDR_SOLVE_CYCLES, counted);
-      polls++;
-    end while (counted < 32'(low) && polls < STATUS_POLLS);
-    if (counted < 32'(low) || counted > 32'(high)) begin
-      fail($sformatf("SOLVE_CYCLES %0d before the accesses during the solve, outside %0d to %0d", counted, low, high));
-    end
-    first = counted;
-
-    // A STATUS read after each write, or one alone where the step writes nothing
-    for (int access = 0; access < 2; access++) begin
-      bit written = !step[2 + access][31];
-      if (access > 0 && !written) begin
-        break;
-      end
-      if (written) begin
-        reg_write(ADDR_DEADLINE, deadline_value(step[2 + access], length));
-      end
-      reg_expect(ADDR_STATUS, STATUS_BUSY | STATUS_SOLVING | (step[7][17 + access] ? STATUS_OVERRUN : 32'h0),
-                 $sformatf("STATUS during the solve, read %0d", access + 1));
-    end
-
-    reg_read(ADDR_SOLVE_CYCLES, counted);
-    if (counted > 32'(high)) begin
-      fail($sformatf("SOLVE_CYCLES %0d after the accesses during the solve, past %0d", counted, high));
-    end
-    note($sformatf("accesses during the solve from counted cycle %0d to %0d, within %0d to %0d", first, counted, low, high));
-  endtask
-
-  task automatic deadline_step(input int number, input logic [31:0] step [DEADLINE_STEP_WORDS], inout int loaded);
-    int          case_number = int'(step[0][3:0]);
-    bit          compute_reset = step[0][8];
-    bit          register_reset = step[0][9];
-    bit          overrun = step[7][16];
-    int          shortest = int'(step[5][15:0]);
-    int          longest = int'(step[5][31:16]);
-    int          measured = 0;
-    bit          ok;
-    logic [31:0] solve_cycles;
-
-    if (case_number >= 3) begin
-      fail($sformatf("deadline step %0d names case %0d", number, case_number));
-      return;
-    end
-    if (case_number != loaded) begin
-      load_case(DEADLINE_CASES[case_number], ok);
-      if (!ok) begin
-        return;
-      end
-      load_program(1'b0);
-      write_exchange_list(exchange_count);
-      loaded = case_number;
-    end
-    current_case = $sformatf("deadline step %0d, %s", number, DEADLINE_CASES[case_number]);
-
-    if (!step[1][31]) begin
-      reg_write(ADDR_DEADLINE, deadline_value(step[1], deadline_length[case_number]));
-    end
-    start_solve();
-    if (step[4] != 0) begin
-      deadline_during_solve(step, deadline_length[case_number]);
-    end
-
-    // rst_n clears BX_COUNT and BX_LIST, so the next step loads its case again.
-    if (compute_reset) begin
-      assert_compute_reset();
-      release_compute_reset(24);
-      loaded = -1;
-      reg_expect(ADDR_STATUS, overrun ? STATUS_OVERRUN : 32'h0, "STATUS after rst_n in the solve");
-      reg_expect(ADDR_SOLVE_CYCLES, 32'h0, "SOLVE_CYCLES after rst_n in the solve");
-    end else begin
-      if (expected_code != 0) begin
-        check_error(overrun);
-      end else begin
-        check_outputs();
-        if (exchange_in_count == 0 && !wait_first_sol) begin
-          measured = int'(first_sol_cycle - last_rhs_cycle);
-        end
-        reg_expect(ADDR_STATUS, STATUS_DONE | (overrun ? STATUS_OVERRUN : 32'h0), "STATUS after the output");
-        check_counters(measured);
-      end
-
-      // The case's length is the same in every solve of it.
-      reg_read(ADDR_SOLVE_CYCLES, solve_cycles);
-      if (deadline_length[case_number] == 0) begin
-        deadline_length[case_number] = int'(solve_cycles);
-        note($sformatf("L = %0d solving cycles with the monitor off", solve_cycles));
-        if (int'(solve_cycles) < shortest || int'(solve_cycles) > longest) begin
-          fail($sformatf("L = %0d, but the model's expectations hold from %0d to %0d", solve_cycles, shortest, longest));
-        end
-      end else if (int'(solve_cycles) != deadline_length[case_number]) begin
-        fail($sformatf("SOLVE_CYCLES %0d, and %0d in the case's first solve", solve_cycles, deadline_length[case_number]));
-      end
-    end
-
-    if (register_reset) begin
-      assert_register_reset();
-      release_register_reset(4);
-      reg_expect(ADDR_STATUS, STATUS_DONE | (overrun ? STATUS_OVERRUN : 32'h0), "STATUS after reg_rst_n alone");
-    end
-    reg_expect(ADDR_DEADLINE, deadline_value(step[6], deadline_length[case_number]), "DEADLINE");
-    reg_expect(ADDR_OVERRUN_COUNT, {16'h0, step[7][15:0]}, "OVERRUN_COUNT");
-    reg_expect(ADDR_SOLVE_COUNT, 32'(solves), "SOLVE_COUNT");
-    note("checked");
-  endtask
-
-  task automatic run_deadline();
-    logic [127:0] words [$];
-    int           count;
-    int           loaded = -1;
-    logic [31:0]  step [DEADLINE_STEP_WORDS];
-
-    read_hex({cases_dir, "/deadline.hex"}, words, count);
-    if (count <= 0 || count % DEADLINE_STEP_WORDS != 0) begin
-      fail($sformatf("deadline.hex holds %0d words, expected a whole number of %0d-word steps", count, DEADLINE_STEP_WORDS));
-      return;
-    end
-    deadline_length = '{0, 0, 0};
-    for (int number = 0; number < count / DEADLINE_STEP_WORDS; number++) begin
-      foreach (step[i]) begin
-        step[i] = words[DEADLINE_STEP_WORDS * number + i][31:0];
-      end
-      deadline_step(number, step, loaded);
-    end
-  endtask
-
   // MAIN
   initial begin
     int watchdog_us;
@@ -1801,7 +1637,6 @@ module trsv_tb;
       "reset_compute":  run_reset_compute();
       "reset_register": run_reset_register();
       "ports":          run_ports();
-      "deadline":       run_deadline();
       default:          fail($sformatf("unknown run +test=%s", test_name));
     endcase
     wait_cycles(64);

@@ -310,7 +310,7 @@ module trsv_regport_tb;
     end
     write_register(12'h7FF, 32'h1234_5678);
     expect_register(12'h7FF, 32'd0);
-    expect_register(12'h00B, 32'd0);
+    expect_register(12'h009, 32'd0);
     expect_register(12'h060, 32'd0);
     expect_register(12'h03F, 32'd0);
 

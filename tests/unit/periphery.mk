@@ -10,14 +10,13 @@ periphery_log = > $(1) 2>&1 || { tail -n 20 $(1); exit 1; }
 # SOURCES
 PERIPHERY_SOURCES_regport := rtl/trsv_regport.sv rtl/trsv_csr.sv rtl/trsv_sync.sv
 PERIPHERY_SOURCES_csr := rtl/trsv_csr.sv rtl/trsv_sync.sv
-PERIPHERY_SOURCES_deadline := $(PERIPHERY_SOURCES_csr)
 PERIPHERY_SOURCES_factor_load := rtl/trsv_factor_load.sv rtl/trsv_sync.sv
 PERIPHERY_SOURCES_vector_io := rtl/trsv_vector_io.sv rtl/trsv_sram_vector.sv rtl/trsv_clock_gate.sv \
   rtl/trsv_sync.sv $(MEMORY_MODELS) $(PERIPHERY_CELLS)
 PERIPHERY_SOURCES_sram := rtl/trsv_sram_value.sv rtl/trsv_sram_index.sv rtl/trsv_sram_block.sv \
   rtl/trsv_sram_vector.sv rtl/trsv_clock_gate.sv $(MEMORY_MODELS) $(PERIPHERY_CELLS)
 
-PERIPHERY_BENCHES := regport deadline factor_load vector_io sram
+PERIPHERY_BENCHES := regport factor_load vector_io sram
 PERIPHERY_UNITS := regport csr factor_load vector_io
 PERIPHERY_SIM_RUNS := $(addprefix periphery-sim-,$(PERIPHERY_BENCHES))
 PERIPHERY_VERILATOR_RUNS := $(addprefix periphery-verilator-,$(PERIPHERY_BENCHES))

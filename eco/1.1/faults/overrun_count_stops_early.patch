@@ -1,8 +1,8 @@
 deliberate test bug: the saturation test is off by one, so OVERRUN_COUNT stops at 0xFFFE
 instead of 0xFFFF.
 
---- a/rtl/trsv_csr.sv
-+++ b/rtl/trsv_csr.sv
+--- a/build/source_1_1/rtl/trsv_csr.sv
++++ b/build/source_1_1/rtl/trsv_csr.sv
 @@ -259,7 +259,7 @@
          overrun <= 1'b1;
        end

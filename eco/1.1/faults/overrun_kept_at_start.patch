@@ -1,8 +1,8 @@
 deliberate test bug: OVERRUN is not cleared when a solve starts, so a solve that meets its
 budget after one that overran still shows OVERRUN.
 
---- a/rtl/trsv_csr.sv
-+++ b/rtl/trsv_csr.sv
+--- a/build/source_1_1/rtl/trsv_csr.sv
++++ b/build/source_1_1/rtl/trsv_csr.sv
 @@ -251,7 +251,7 @@
        overrun_count <= '0;
      end else begin

@@ -1,7 +1,7 @@
 deliberate test bug: write data bit 15 is not captured, so DEADLINE holds at most 0x7FFF.
 
---- a/rtl/trsv_csr.sv
-+++ b/rtl/trsv_csr.sv
+--- a/build/source_1_1/rtl/trsv_csr.sv
++++ b/build/source_1_1/rtl/trsv_csr.sv
 @@ -91,7 +91,7 @@
      if (capture) begin
        access_write <= request_write;

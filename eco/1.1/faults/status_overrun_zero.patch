@@ -1,7 +1,7 @@
 deliberate test bug: STATUS bit 7 reads 0, so OVERRUN is never seen at the register port.
 
---- a/rtl/trsv_csr.sv
-+++ b/rtl/trsv_csr.sv
+--- a/build/source_1_1/rtl/trsv_csr.sv
++++ b/build/source_1_1/rtl/trsv_csr.sv
 @@ -312,7 +312,7 @@
      unique case (access_address)
        ADDRESS_ID: read_value = IDENTIFIER;

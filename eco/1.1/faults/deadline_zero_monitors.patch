@@ -1,8 +1,8 @@
 deliberate test bug: the nonzero-DEADLINE condition is dropped, so DEADLINE at 0 does not
 turn the monitor off and every solve overruns in its first cycle.
 
---- a/rtl/trsv_csr.sv
-+++ b/rtl/trsv_csr.sv
+--- a/build/source_1_1/rtl/trsv_csr.sv
++++ b/build/source_1_1/rtl/trsv_csr.sv
 @@ -234,7 +234,7 @@
    logic [15:0] overrun_count;
    logic        overrun_now;

@@ -1,8 +1,8 @@
 deliberate test bug: the count steps on every overrunning cycle, not once a solve, because
 the overrun condition no longer waits for OVERRUN to be clear.
 
---- a/rtl/trsv_csr.sv
-+++ b/rtl/trsv_csr.sv
+--- a/build/source_1_1/rtl/trsv_csr.sv
++++ b/build/source_1_1/rtl/trsv_csr.sv
 @@ -234,7 +234,7 @@
    logic [15:0] overrun_count;
    logic        overrun_now;

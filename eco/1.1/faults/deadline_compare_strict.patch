@@ -1,8 +1,8 @@
 deliberate test bug: the deadline compare is strict (> for >=), so a solve of L cycles
 with DEADLINE at L - 1 meets its budget instead of overrunning in its last cycle.
 
---- a/rtl/trsv_csr.sv
-+++ b/rtl/trsv_csr.sv
+--- a/build/source_1_1/rtl/trsv_csr.sv
++++ b/build/source_1_1/rtl/trsv_csr.sv
 @@ -235,7 +235,7 @@
    logic        overrun_now;
  

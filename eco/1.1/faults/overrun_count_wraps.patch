@@ -1,8 +1,8 @@
 deliberate test bug: the saturation test is dropped, so OVERRUN_COUNT wraps from 0xFFFF to 0
 instead of stopping at 0xFFFF.
 
---- a/rtl/trsv_csr.sv
-+++ b/rtl/trsv_csr.sv
+--- a/build/source_1_1/rtl/trsv_csr.sv
++++ b/build/source_1_1/rtl/trsv_csr.sv
 @@ -259,7 +259,7 @@
          overrun <= 1'b1;
        end
