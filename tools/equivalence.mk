@@ -9,7 +9,7 @@ define equivalence_job
 	rm -rf $$dir; \
 	mkdir -p $$dir/in; \
 	$(GATESYN) ref --top trsv $(foreach lib,$(EQUIV_LIBERTY),--lib $(lib)) --remove-port scan_out \
-	    --findings $$dir/in/findings.txt -o $$dir/in/ref.v $(RTL_FILES) > $$dir/ref_log.txt 2>&1 \
+	    --findings $$dir/in/findings.txt -o $$dir/in/ref.v $(EQUIV_RTL_FILES) > $$dir/ref_log.txt 2>&1 \
 	    || { tail -n 20 $$dir/ref_log.txt; exit 1; }; \
 	python3 tools/netlist_copy.py $(EQUIV_NETLIST) $$dir/in/net.v --remove-output scan_out $(2); \
 	cp -r $(EQUIV_HINTS) $$dir/in/stages; \

@@ -40,7 +40,8 @@ simulate_netlist = $(call simulate_capped,$(1),-nospecify $(2))
 # EQUIVALENCE
 EQCHECK ?= eqcheck
 EQUIV_NETLIST ?= build/$(LAST_STAGE)/trsv.v
-# The hints follow the RTL that the job reads, which is release 1.1's.
+# The job reads the latest release's RTL from its source copy, and the hints follow that RTL.
+EQUIV_RTL_FILES ?= $(RTL_FILES_1_1)
 EQUIV_HINTS ?= build/synth_1_1/stages
 EQUIV_BUDGET_S ?= 900
 EQUIV_BAD_BUDGET_S ?= 600
