@@ -47,15 +47,31 @@ scan-sim-bad: $(SCAN_CELLS)
 	awk -v chain=$(SCAN_BAD_CHAIN) -v drop=0 -f tb/scan/shorten_chain.awk $(SCAN_CHAINS) > $(SCAN_BUILD)/bad_length/scan_chains.txt
 	! tclsh tb/scan/chain_params.tcl $(SCAN_BUILD)/bad_length/scan_chains.txt $(SCAN_BUILD)/bad_length/chains.hex
 
-# One macro enable without its test_mode gating: the gate's test_mode inputs take their functional value in
-# a copy of the netlist, and the memory check must stop the shift.
+# One macro enable without its test_mode gating, in two copies of the netlist. In the tied copy the gate's
+# test_mode inputs take their functional value, and the check must stop on the unknown enable. In the
+# shifted copy they follow two scan inputs, and the check must stop on a known 1 after every flop has taken
+# shifted data, before the shift ends.
+SCAN_BAD_ENABLE_BUILD = $(SCAN_BUILD)/bad_enable
+scan_first_failure = grep -m 1 'memory check: ' $(SCAN_BAD_ENABLE_BUILD)/$(1)/run.log
+
 scan-sim-bad-enable: $(SCAN_CELLS)
 	test -s $(SCAN_NETLIST)
 	test -s $(SCAN_CHAINS)
-	rm -rf $(SCAN_BUILD)/bad_enable
-	mkdir -p $(SCAN_BUILD)/bad_enable
-	tclsh tb/scan/ungate_enable.tcl $(SCAN_NETLIST) '$(SCAN_BAD_MEMORY)' $(SCAN_BAD_ENABLE) $(SCAN_BUILD)/bad_enable/trsv.v
-	! cmp -s $(SCAN_NETLIST) $(SCAN_BUILD)/bad_enable/trsv.v
-	$(call scan_run,$(SCAN_CHAINS),$(SCAN_BUILD)/bad_enable,$(SCAN_BUILD)/bad_enable/trsv.v) || true
-	grep -m 1 'memory check: .* while test_mode is high' $(SCAN_BUILD)/bad_enable/run.log
-	! grep -q 'BENCH PASS' $(SCAN_BUILD)/bad_enable/run.log
+	rm -rf $(SCAN_BAD_ENABLE_BUILD)
+	mkdir -p $(SCAN_BAD_ENABLE_BUILD)/tied $(SCAN_BAD_ENABLE_BUILD)/shifted
+	tclsh tb/scan/ungate_enable.tcl $(SCAN_NETLIST) '$(SCAN_BAD_MEMORY)' $(SCAN_BAD_ENABLE) \
+	    $(SCAN_BAD_ENABLE_BUILD)/tied/trsv.v $(SCAN_BAD_ENABLE_BUILD)/shifted/trsv.v
+	! cmp -s $(SCAN_NETLIST) $(SCAN_BAD_ENABLE_BUILD)/tied/trsv.v
+	! cmp -s $(SCAN_NETLIST) $(SCAN_BAD_ENABLE_BUILD)/shifted/trsv.v
+
+	$(call scan_run,$(SCAN_CHAINS),$(SCAN_BAD_ENABLE_BUILD)/tied,$(SCAN_BAD_ENABLE_BUILD)/tied/trsv.v) || true
+	$(call scan_first_failure,tied) | grep 'enable unknown (.*) at falling edge [0-9]* while test_mode is high'
+	! grep -q '^chain \|BENCH PASS' $(SCAN_BAD_ENABLE_BUILD)/tied/run.log
+
+	$(call scan_run,$(SCAN_CHAINS),$(SCAN_BAD_ENABLE_BUILD)/shifted,$(SCAN_BAD_ENABLE_BUILD)/shifted/trsv.v) || true
+	$(call scan_first_failure,shifted) | grep 'enabled ([01]*) at falling edge [0-9]* while test_mode is high'
+	! grep -q '^chain \|BENCH PASS' $(SCAN_BAD_ENABLE_BUILD)/shifted/run.log
+	edge=$$($(call scan_first_failure,shifted) | sed 's/.* at falling edge \([0-9]*\) .*/\1/'); \
+	longest=$$(awk '$$1 == "chain" && $$6 > longest { longest = $$6 } END { print longest + 0 }' $(SCAN_CHAINS)); \
+	echo "scan-sim-bad-enable: enable asserted at falling edge $$edge, longest chain $$longest flops"; \
+	[ "$$edge" -gt "$$longest" ]

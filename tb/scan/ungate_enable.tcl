@@ -1,10 +1,10 @@
 #!/usr/bin/env tclsh
 
-if {[llength $argv] != 4} {
-    puts stderr "usage: ungate_enable.tcl NETLIST INSTANCE PIN OUTPUT"
+if {[llength $argv] != 5} {
+    puts stderr "usage: ungate_enable.tcl NETLIST INSTANCE PIN TIED_OUTPUT SHIFTED_OUTPUT"
     exit 1
 }
-lassign $argv netlist_file instance pin output_file
+lassign $argv netlist_file instance pin tied_file shifted_file
 
 # PARSE
 # One statement a cell, split at the semicolons, so that joining them again gives the file back.
@@ -79,14 +79,26 @@ if {![info exists driver($net)]} {
 set gate $driver($net)
 
 # TIE OFF
-# Each input of the gate on a test_mode net takes the value it has in functional mode.
+# The tied copy gives the gate's test_mode inputs their functional value, and its enable is X until the
+# shift reaches the flops behind it. The shifted copy drives them from the XOR of scan_in[0] and scan_in[1]
+# instead, which stays low through the walking one that both chains take, so its enable is a known 0 until
+# every flop holds shifted data and then follows that data.
 set statement [lindex $statements $statement_of($gate)]
+set tied_statement $statement
+set shifted_statement $statement
 set tied 0
 dict for {port net} $pins($gate) {
     if {$port ne "Y" && [info exists polarity($net)]} {
-        set value [expr {$polarity($net) ? "1'b1" : "1'b0"}]
-        regsub "\\.$port\\(\[^()\]*\\)" $statement ".$port\($value\)" statement
-        puts "$gate ($cell_of($gate)) drives $instance $pin: $port on $net tied to $value"
+        if {$polarity($net)} {
+            set value "1'b1"
+            set select shift_gating
+        } else {
+            set value "1'b0"
+            set select shift_gating_n
+        }
+        regsub "\\.$port\\(\[^()\]*\\)" $tied_statement ".$port\($value\)" tied_statement
+        regsub "\\.$port\\(\[^()\]*\\)" $shifted_statement ".$port\($select\)" shifted_statement
+        puts "$gate ($cell_of($gate)) drives $instance $pin: $port on $net tied to $value, or to $select"
         incr tied
     }
 }
@@ -94,9 +106,19 @@ if {$tied == 0} {
     puts stderr "$netlist_file: gate $gate ($cell_of($gate)) that drives $instance $pin has no test_mode input"
     exit 1
 }
-lset statements $statement_of($gate) $statement
+
+# GATING CELLS
+set declarations ""
+foreach {select cell} {shift_gating XOR2xp5_ASAP7_75t_R shift_gating_n XNOR2xp5_ASAP7_75t_R} {
+    if {[string match "*($select)*" $shifted_statement]} {
+        append declarations "\n wire $select;\n $cell ${select}_cell (.A(scan_in\[0\]), .B(scan_in\[1\]), .Y($select));"
+    }
+}
 
 # WRITE
-set output [open $output_file w]
-puts -nonewline $output [join $statements ";"]
-close $output
+foreach {output_file gate_statement} [list $tied_file $tied_statement $shifted_file "$declarations$shifted_statement"] {
+    lset statements $statement_of($gate) $gate_statement
+    set output [open $output_file w]
+    puts -nonewline $output [join $statements ";"]
+    close $output
+}
