@@ -39,9 +39,9 @@ endef
 FORCE:
 
 # SYNTHESIS
-# build/synth holds release 1.0, from which the layout is built, and build/synth_1_1 release 1.1, from its
-# source copy.
-synth: build/synth/trsv.v build/synth_1_1/trsv.v
+# build/synth holds release 1.0, from which the layout is built, and build/synth_1_1 and build/synth_1_2
+# the later releases, from their source copies.
+synth: build/synth/trsv.v build/synth_1_1/trsv.v build/synth_1_2/trsv.v
 
 define synthesize
 	@echo "$(1): running"
@@ -62,6 +62,12 @@ build/synth_1_1/inputs.sum: build/source_1_1.json FORCE
 
 build/synth_1_1/trsv.v: build/synth_1_1/inputs.sum
 	$(call synthesize,synth_1_1,$(RTL_FILES_1_1))
+
+build/synth_1_2/inputs.sum: build/source_1_2.json FORCE
+	$(call input_sum,$(RTL_FILES_1_2) $(SDC_FILE) tools/synth.tcl,$(SYNTH_VT) $(MACROS))
+
+build/synth_1_2/trsv.v: build/synth_1_2/inputs.sum
+	$(call synthesize,synth_1_2,$(RTL_FILES_1_2))
 
 # FLOORPLAN
 floorplan: build/floorplan/trsv.odb
