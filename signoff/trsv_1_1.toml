@@ -18,7 +18,7 @@ reason = "the chip's top level keeps its floorplan and its view of the block, so
 
 # POWER
 [power]
-workload = "test=workload +cases=build/source_1_1/tests/cases"
+workload = "test=workload,cases=cases"
 
 # RELEASED VIEWS
 # What the chip's top level reads, committed in views/ by make release-views.
