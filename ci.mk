@@ -7,10 +7,10 @@ CI_EARLIER_JOBS ?= 3
 
 # RELEASES
 # One sign-off configuration for each release, the latest last. The layout checks read the latest.
-SIGNOFF_CONFIGS ?= trsv trsv_1_1
+SIGNOFF_CONFIGS ?= trsv trsv_1_1 trsv_1_2
 SIGNOFF_LATEST = $(lastword $(SIGNOFF_CONFIGS))
 SIGNOFF_EARLIER = $(filter-out $(SIGNOFF_LATEST),$(SIGNOFF_CONFIGS))
-RELEASE_SOURCES = build/source_1_1.json
+RELEASE_SOURCES = build/source_1_1.json build/source_1_2.json
 # Unrouted nets, illegal macros and unconnected supplies on the routed layout, and the committed views
 # against the ones just built
 CI_LAYOUT_CHECKS ?= routing,macros,grid,rebuilt
@@ -67,9 +67,10 @@ ci:
 # item may be open, and the main figures must lie within 2% of runs/signoff.csv, so anything that misses
 # fails the run; only SIGNOFF PASS is signed off. A change that moves those figures is recorded first by
 # make signoff-record, in a whole run of its own (SIGNOFF_CONFIGS names the releases to record).
-# SIGNOFF_PARALLEL runs side by side, each with SIGNOFF_JOBS jobs, share the machine's cores and memory.
+# SIGNOFF_PARALLEL runs side by side, each with SIGNOFF_JOBS jobs, share the machine's cores and memory. Two
+# runs of five jobs took 38 GB at their peak on a 47 GB machine, so three runs get three jobs each.
 SIGNOFF_PARALLEL ?= 3
-SIGNOFF_JOBS ?= 5
+SIGNOFF_JOBS ?= 3
 
 .PHONY: signoff signoff-record own-checks layouts
 

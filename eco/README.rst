@@ -24,6 +24,11 @@ order, to a copy of the sources of the release before it:
      - ``build/source_1_1``
      - ``build/hold_1_1``
      - ``signoff/trsv_1_1.toml``
+   * - 1.2
+     - ``eco/1.2``, on top of 1.1's
+     - ``build/source_1_2``
+     - ``build/eco_1_2``
+     - ``signoff/trsv_1_2.toml``
 
 A copy holds the Makefile and every make include, so ``make -C build/source_1_1 bench`` runs that release's
 testbench as ``make bench`` runs release 1.0's. ``build/source_<release>.json`` is the copy's design

@@ -53,6 +53,13 @@ names = ["reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "re
 reason = "no register has a bit at these write-data positions (DEADLINE, the widest, uses 15:0)"
 
 
+# GOALS
+# The deadline run's own figure: the solves that the bench saw overrun, which must equal the model's count.
+[[goal]]
+figure = "bench_overrun_solves"
+min = 5
+max = 5
+
 # FAULTS
 # Mutants of the deadline monitor, each caught by a bench run. The count's limit cannot be reached in a bench
 # run, so its two mutants are caught by the unit test, which starts from a forced count.
