@@ -15,7 +15,7 @@ foreach corner $corners {
 set report [open $out w]
 puts $report "mode $mode"
 foreach {corner side} {slow max slow min fast min} {
-    set path [lindex [find_timing_paths -corner $corner -path_delay $side -group_path_count 1] 0]
+    set path [lindex [find_timing_paths -corner $corner -path_delay $side -group_path_count 1 -sort_by_slack] 0]
     puts $report [format "%-5s %-4s worst slack %8.1f ps at %s" $corner $side [get_property $path slack] \
         [get_full_name [get_property $path endpoint]]]
 }

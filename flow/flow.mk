@@ -347,3 +347,66 @@ $(VIEW_READ_DIR)/%.txt: build/$(LAST_STAGE)/trsv.v build/$(LAST_STAGE)/trsv.spef
 	@! sed -n '/^read-views: reading/,$$p' $@.log | grep -E '^\[(ERROR|WARNING) ' | grep -v -E '$(VIEW_READ_IGNORED)'
 	@sed -n 's/^Warning: There \(are\|is\) /read-views: $* check_setup finds /p' $@.log >> $@.log
 	@mv $@.log $@
+
+# METAL-ONLY ECO OF RELEASE 1.2
+# Release 1.2 changes the register block alone. The patch is derived from the synthesized netlists of
+# releases 1.1 and 1.2 and maps onto release 1.1's spare cells, so every cell of release 1.1, fill included,
+# stays as it is and only nets are routed again. Release 1.1's files are summed but are no prerequisites,
+# so that make never rebuilds the layout that the patch starts from.
+.PHONY: eco-1-2 eco-1-2-bad
+
+ECO_1_2_START = build/hold_1_1
+ECO_1_2_SOURCES = build/synth_1_1/trsv.v build/synth_1_2/trsv.v $(ECO_1_2_START)/trsv.odb $(ECO_1_2_START)/trsv.v \
+    $(ECO_1_2_START)/trsv.spef $(ECO_1_2_START)/trsv.def build/eco_1_1/spares.txt
+ECO_1_2_DERIVE = python3 flow/spare_eco.py --old build/synth_1_1/trsv.v --new build/synth_1_2/trsv.v \
+    --routed $(ECO_1_2_START)/trsv.v --def $(ECO_1_2_START)/trsv.def --spares build/eco_1_1/spares.txt \
+    --lef $(ECO_LEF) --liberty $(call slow_liberty,$(FLOW_VT))
+
+eco-1-2: build/eco_1_2/trsv.odb build/eco_1_2/timing_func.txt build/eco_1_2/timing_shift.txt \
+    build/eco_1_2/timing_1_1_func.txt build/eco_1_2/timing_1_1_shift.txt
+
+build/eco_1_2/inputs.sum: FORCE
+	$(call input_sum,$(ECO_1_2_SOURCES) $(SDC_FILE) flow/netlist.py flow/eco_patch.py flow/spare_eco.py \
+	    flow/load.tcl flow/routed.tcl flow/eco_arrivals.tcl flow/metal_eco.tcl,$(FLOW_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+# The decode of the condition is chosen by the released layout's own arrival times.
+build/eco_1_2/arrivals.txt: build/eco_1_2/inputs.sum
+	@echo "eco_1_2: arrivals"
+	@STAGE_IN=$(ECO_1_2_START)/trsv.odb ARRIVALS=$@ $(PNR) flow/eco_arrivals.tcl > build/eco_1_2/arrivals_log.txt 2>&1 \
+	    || { tail -n 30 build/eco_1_2/arrivals_log.txt; exit 1; }
+
+build/eco_1_2/patch.txt: build/eco_1_2/arrivals.txt
+	$(ECO_1_2_DERIVE) --arrivals build/eco_1_2/arrivals.txt --patch $@ --report build/eco_1_2/patch_report.txt \
+	    --used build/eco_1_2/spares_used.txt
+
+build/eco_1_2/spares_used.txt build/eco_1_2/patch_report.txt: build/eco_1_2/patch.txt
+
+build/eco_1_2/trsv.odb: build/eco_1_2/patch.txt
+	@echo "eco_1_2: running"
+	@STAGE_DIR=build/eco_1_2 STAGE_IN=$(ECO_1_2_START)/trsv.odb CORNERS="slow fast" ECO_PATCH=build/eco_1_2/patch.txt \
+	    $(PNR) flow/metal_eco.tcl > build/eco_1_2/log.txt 2>&1 \
+	    || { tail -n 30 build/eco_1_2/log.txt; echo "eco_1_2: failed, see build/eco_1_2/log.txt"; exit 1; }
+
+build/eco_1_2/trsv.def build/eco_1_2/trsv.v build/eco_1_2/trsv.spef: build/eco_1_2/trsv.odb
+
+# Worst setup at SS and hold at SS and FF in each mode, after the ECO and on release 1.1.
+build/eco_1_2/timing_%.txt: build/eco_1_2/trsv.odb flow/eco_timing.tcl
+	@STAGE_IN=build/eco_1_2/trsv.odb CORNERS="slow fast" TIMING_MODE=$* TIMING_OUT=$@ $(PNR) flow/eco_timing.tcl \
+	    > $@.log 2>&1 || { tail -n 30 $@.log; exit 1; }
+	@head -n 4 $@
+
+build/eco_1_2/timing_1_1_%.txt: build/eco_1_2/inputs.sum flow/eco_timing.tcl
+	@STAGE_IN=$(ECO_1_2_START)/trsv.odb CORNERS="slow fast" TIMING_MODE=$* TIMING_OUT=$@ $(PNR) flow/eco_timing.tcl \
+	    > $@.log 2>&1 || { tail -n 30 $@.log; exit 1; }
+	@head -n 4 $@
+
+# The proof must fail once the first spare of three inputs has two of its input nets swapped.
+eco-1-2-bad: build/eco_1_2/patch.txt
+	@mkdir -p build/eco_1_2/bad
+	@spare=$$(awk '$$1 == "connect" && $$3 == "A1" {print $$2; exit}' build/eco_1_2/patch.txt); \
+	    echo "eco-1-2-bad: $$spare with its A1 and B nets swapped"; \
+	    ! $(ECO_1_2_DERIVE) --check --patch build/eco_1_2/patch.txt --swap $$spare:A1:B \
+	    --report /dev/null > build/eco_1_2/bad/log.txt 2>&1
+	@grep -q "proof failed" build/eco_1_2/bad/log.txt
+	@grep "proof failed" build/eco_1_2/bad/log.txt
+	@echo "eco-1-2-bad: the proof failed on the swapped patch, as it must"

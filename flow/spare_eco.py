@@ -48,6 +48,7 @@ GATES = {
     "OAI22x1": (("A1", "A2", "B1", "B2"), lambda a1, a2, b1, b2, m: ~((a1 | a2) & (b1 | b2)) & m),
     "INV": (("A",), lambda a, m: ~a & m),
 }
+BUFFER = {"BUF": (("A",), lambda a, m: a)}
 # Input pins that may be swapped without changing the function: a gate is tried once per such order.
 SYMMETRIC = {"NAND2x1": [(0, 1)], "NOR2x1": [(0, 1)], "AOI21x1": [(0, 1)], "OAI21x1": [(0, 1)],
              "AOI22x1": [(0, 1), (2, 3)], "OAI22x1": [(0, 1), (2, 3)], "INV": []}
@@ -58,6 +59,8 @@ GATE_DELAY = 45
 CELL_WEIGHT = 50
 TRIPLE_FACTORS = 40
 PLAN_STEP = 50
+# A released net of more loads than this is tapped through a spare buffer.
+ISOLATE_LOADS = 8
 # A patch net that drives more pins than this gets an INVx2 rather than an INVx1.
 STRONG_LOADS = 6
 
@@ -307,7 +310,7 @@ class Builder:
             sources = [pool[value] if not isinstance(value, tuple) else nets[value[1]] for value in inputs]
             last = number == len(network.gates) - 1
             output = self.new_net(name if last else None)
-            function = GATES[gate][1]
+            function = {**GATES, **BUFFER}[gate][1]
             self.values[output] = function(*[pool_values[source] for source in sources], mask)
             pool_values[output] = self.values[output]
             self.cells.append([gate, sources, output, purpose])
@@ -760,7 +763,13 @@ def build_patch(new, routed, functions, changed, condition, arguments, report):
         builder = Builder()
         values = dict(routed_value(list(decode[2])))
         _, _, group, network, positive, _ = decode
-        pool = list(group)
+        # A tapped net that already drives more than ISOLATE_LOADS pins gives the patch its value through a
+        # spare buffer, so that the released paths through it see one short load only.
+        pool = []
+        for net in group:
+            if len(routed.loads.get(net, [])) > ISOLATE_LOADS:
+                net = builder.add(Network([("BUF", [0])], ("g", 0)), [net], values, mask, f"{net} isolated", None)
+            pool.append(net)
         name = "eco12_clear" if positive else "eco12_clear_n"
         decode_net = builder.add(network, pool, values, mask, "condition" if positive else "condition, inverted",
                                  name)
@@ -1103,6 +1112,8 @@ def assign_spares(routed, builder, moves, decode, arguments, report):
         load_count = len(loads.get(output, []))
         if gate == "INV":
             kinds = ["INVx2", "INVx1"] if load_count > STRONG_LOADS else ["INVx1", "INVx2"]
+        elif gate == "BUF":
+            kinds = ["BUFx2"]
         else:
             kinds = [gate]
         x, y = position.get(output, (0, 0))
@@ -1124,7 +1135,7 @@ def assign_spares(routed, builder, moves, decode, arguments, report):
             reason = f"{groups[home][0]} has no {kind} left" + (f" ({', '.join(taken)} taken)" if taken else "")
             notes.append(f"{instance}: {reason}")
         assigned[instance] = (tag, kind)
-        pins = GATES[gate][0]
+        pins = {**GATES, **BUFFER}[gate][0]
         output_pin = "Y"
         records.append(("spare", instance))
         records.append(("net", output))
