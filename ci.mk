@@ -56,7 +56,7 @@ ci:
 	# layout checks run three at a time, because the layout checks' routing check takes longest and uses
 	# few cores.
 	$(call ci_step,flow-and-unit,$(MAKE) -j 2 views ci-unit)
-	$(call ci_step,flow-checks,$(MAKE) check-release-1.0 check-release-1.1 check-floorplan check-final check-route)
+	$(call ci_step,flow-checks,$(MAKE) check-release-1.0 check-release-1.1 eco-1-2-bad check-floorplan check-final check-route)
 	$(call ci_step,layout-netlist-early,$(MAKE) -j 3 ci-layout ci-early equivalence scan-sim xprop-sim)
 	@echo "ci: passed"
 
@@ -78,8 +78,8 @@ layouts:
 	$(MAKE) views picture release-gds
 
 own-checks:
-	$(MAKE) check-release-1.0 check-release-1.1 check-floorplan check-final check-route bench release-tests \
-	    scan-sim xprop-sim equivalence
+	$(MAKE) check-release-1.0 check-release-1.1 eco-1-2 eco-1-2-bad check-floorplan check-final check-route bench \
+	    release-tests scan-sim xprop-sim equivalence
 
 # $(1) is the configuration, $(2) the bar. Each run writes its own log, whose verdict is shown.
 define signoff_release

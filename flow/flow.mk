@@ -14,7 +14,7 @@ ECO_HOLD_MARGIN ?= 12
 SDC_FILE ?= constraints/trsv_func.sdc
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 NETLIST ?= build/synth/trsv.v
-LAST_STAGE ?= hold_1_1
+LAST_STAGE ?= eco_1_2
 
 export PLATFORM_DIR FLOW_VT MACROS SDC_FILE RTL_FILES CORE_UTILIZATION CORE_ROWS PLACE_DENSITY NETLIST
 export SIGNAL_LAYERS CLOCK_LAYERS CTS_OPTIONS SETUP_MARGIN ECO_SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_HOLD_OPTIONS
@@ -209,7 +209,8 @@ check-release-1.1: build/hold_1_1/trsv.odb
 	sha256sum --check release/1.1/layout.sha256
 
 # The scan chains of the last stage.
-SCAN_CHAINS_BUILT = $(if $(filter %_1_1,$(LAST_STAGE)),build/eco_1_1/scan_chains.txt,build/stitch/scan_chains.txt)
+# Release 1.2 rewires spare cells alone, so its chains are those of release 1.1.
+SCAN_CHAINS_BUILT = $(if $(filter %_1_1 %_1_2,$(LAST_STAGE)),build/eco_1_1/scan_chains.txt,build/stitch/scan_chains.txt)
 
 # HAND-OFF VIEWS
 # LEF abstract, Liberty at SS and FF, constraints of both modes, scan chains, netlist, parasitics and GDS. The
@@ -291,13 +292,16 @@ build/views/trsv.gds: build/views/inputs.sum
 # Each earlier release keeps its own GDS, which its sign-off configuration reads.
 .PHONY: release-gds
 
-release-gds: build/release_1_0/trsv.gds build/release_1_1/trsv.gds
+release-gds: build/release_1_0/trsv.gds build/release_1_1/trsv.gds build/release_1_2/trsv.gds
 
 build/release_1_0/trsv.gds: build/eco/trsv.odb
 	$(call stream_gds,eco,$@)
 
 build/release_1_1/trsv.gds: build/hold_1_1/trsv.odb
 	$(call stream_gds,hold_1_1,$@)
+
+build/release_1_2/trsv.gds: build/eco_1_2/trsv.odb
+	$(call stream_gds,eco_1_2,$@)
 
 # PICTURE
 # The layout, and the map of the spare cells and the ECO's own cells.
@@ -335,8 +339,9 @@ check-floorplan-bad:
 # ROUTE CHECK
 # Router DRC and the slack tables of the last routed stage. A figure that misses fails unless signoff/pending
 # lists its key.
-ROUTE_CHECK_DRC = --drc build/route/drc.rpt $(if $(filter eco %_1_1,$(LAST_STAGE)),--drc build/eco/drc.rpt) \
-    $(if $(filter %_1_1,$(LAST_STAGE)),--drc build/eco_1_1/drc.rpt --drc build/setup_1_1/drc.rpt --drc build/hold_1_1/drc.rpt)
+ROUTE_CHECK_DRC = --drc build/route/drc.rpt $(if $(filter eco %_1_1 %_1_2,$(LAST_STAGE)),--drc build/eco/drc.rpt) \
+    $(if $(filter %_1_1 %_1_2,$(LAST_STAGE)),--drc build/eco_1_1/drc.rpt --drc build/setup_1_1/drc.rpt --drc build/hold_1_1/drc.rpt) \
+    $(if $(filter %_1_2,$(LAST_STAGE)),--drc build/eco_1_2/drc.rpt)
 
 .PHONY: check-route check-route-bad
 
@@ -381,8 +386,8 @@ $(VIEW_READ_DIR)/%.txt: build/$(LAST_STAGE)/trsv.v build/$(LAST_STAGE)/trsv.spef
 # METAL-ONLY ECO OF RELEASE 1.2
 # Release 1.2 changes the register block alone. The patch is derived from the synthesized netlists of
 # releases 1.1 and 1.2 and maps onto release 1.1's spare cells, so every cell of release 1.1, fill included,
-# stays as it is and only nets are routed again. Release 1.1's files are summed but are no prerequisites,
-# so that make never rebuilds the layout that the patch starts from.
+# stays as it is and only nets are routed again. The start is release 1.1's layout as the flow rebuilds it,
+# and it is held to release 1.1's sums before the patch is derived, so a start that differs stops the build.
 .PHONY: eco-1-2 eco-1-2-bad
 
 ECO_1_2_START = build/hold_1_1
@@ -395,7 +400,10 @@ ECO_1_2_DERIVE = python3 flow/spare_eco.py --old build/synth_1_1/trsv.v --new bu
 eco-1-2: build/eco_1_2/trsv.odb build/eco_1_2/timing_func.txt build/eco_1_2/timing_shift.txt \
     build/eco_1_2/timing_1_1_func.txt build/eco_1_2/timing_1_1_shift.txt
 
-build/eco_1_2/inputs.sum: FORCE
+build/hold_1_1/release.ok: build/hold_1_1/trsv.odb release/1.1/layout.sha256
+	sha256sum --check release/1.1/layout.sha256 > $@
+
+build/eco_1_2/inputs.sum: build/hold_1_1/release.ok build/synth_1_1/trsv.v build/synth_1_2/trsv.v FORCE
 	$(call input_sum,$(ECO_1_2_SOURCES) $(SDC_FILE) flow/netlist.py flow/eco_patch.py flow/spare_eco.py \
 	    flow/load.tcl flow/routed.tcl flow/eco_arrivals.tcl flow/metal_eco.tcl,$(FLOW_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS))
 
