@@ -6,6 +6,7 @@ include eco/eco.mk
 include tools/equivalence.mk
 include model/model.mk
 include tb/bench.mk
+include tb/formal/formal.mk
 include tests/unit/fp.mk
 include tests/unit/periphery.mk
 include model/murphi/murphi.mk

@@ -253,3 +253,44 @@ Each trace is given as the stimulus that a directed test needs. Unknowns are a, 
    * - ``register_handshake`` ``HOST_DROPS_REQUEST``
      - acknowledge with the data of another access
      - The host keeps ``reg_req`` high through the resets. Its access is done. Both resets assert, and the compute side clears its toggles and read data before the register side's reset takes hold. The register side still sees the old response, raises ``reg_ack`` and passes the cleared read data. With ``reg_rst_n`` alone the same host has its access done twice, because the register side accepts the held request again after the reset.
+
+Item-queue bound over the gather RTL
+------------------------------------
+
+We tried to prove over ``rtl/trsv_gather.sv`` that the item queue never holds more than five items (``q_count`` at most 5), so that slot 5 of ``q_entry`` is never written with a queued item. The proof is undecided. The bound still rests on the exhaustive search of the Refill section and on the testbench assertion.
+
+The wrapper ``tb/formal/trsv_gather_formal.sv`` drives the gather's inputs freely under these assumptions, each taken from a rule of the specification:
+
+- The first cycle is in reset (Clocks, resets and modes).
+- A solve starts only while none runs, runs from the cycle after its start, stops on ``rst_n``, and starts again only with a new start (Solve sequence).
+- After a start the sequencer waits for block 0's refill, and it waits only inside a solve (Solve sequence).
+- A block starts on a record pop, never waits in the cycle after it, and a waiting sequencer leaves that state only by a pop (Refill).
+- A pop needs a complete record of the head, with all its s + i items written (Refill).
+- A popped record is good and its index-item count equals the items carried (Program errors).
+- An index item is handed over only for a good head record while its block runs, only while the gather is ready, and never beyond the record's count (Refill, Hazard rules Issue, Block stream).
+
+Stream words, bank data, marks, broadcasts and the destination list are free. The sequencer may also end a block and wait in any cycle, which is more than it does. The gather's own assertions are proved with the bound, except the two on marks and broadcasts, which depend on the sequencer and are removed. The reader takes no ``|->``, so the gather is read from a copy in ``build/formal`` in which only those five assertion lines have ``->`` in its place, and make checks that no other line differs.
+
+The wrapper adds lemmas (record counts, bank reads in flight, items of the record behind the head, the full buffer after a block start) as assertions to be proved with the bound. What was run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Engine
+     - Result
+     - Time
+   * - ``make gather-bmc``
+     - smtbmc yices, 12 cycles from reset
+     - PASS (bounded, no proof)
+     - 33 s
+   * - ``make gather-proof``
+     - abc pdr on all properties ORed
+     - TIMEOUT at frame 7
+     - 600 s
+   * - k-induction (scratch run, not a target)
+     - smtbmc yices, depth 3
+     - base case passed, induction step TIMEOUT
+     - 1,100 s
+
+So no unbounded result exists. We did not get to split the lemmas, strengthen them from an induction counterexample, try other engines, or run the bad copy (``make gather-proof-bad``, a decode allowed at three queued items) and the cover of five queued items. ``make gather-proof`` therefore fails, and the fact about slot 5 remains unproved over the RTL.

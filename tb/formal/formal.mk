@@ -1,0 +1,38 @@
+FORMAL_BUILD := build/formal
+SBY ?= sby
+
+# The Yosys SystemVerilog front end takes no |-> in a property, so the gather's own assertions are read
+# from a copy that has -> in their place. The copy must differ from the RTL in those five lines alone.
+formal_copy = mkdir -p $(dir $(2)) \
+  && sed 's/ |-> / -> /' $(1) > $(2) \
+  && test "$$(diff $(1) $(2) | grep -c '^> ')" -eq 5
+
+# A run passes only on the status line that sby writes for a finished proof, so that a timeout or an
+# undecided result fails.
+formal_run = rm -rf $(FORMAL_BUILD)/$(1) \
+  && { $(SBY) -f -d $(FORMAL_BUILD)/$(1) tb/formal/gather.sby $(1) > $(FORMAL_BUILD)/$(1).log 2>&1; true; } \
+  && grep -v 'Warning' $(FORMAL_BUILD)/$(1).log | grep 'summary\|DONE' ; cat $(FORMAL_BUILD)/$(1)/status
+
+.PHONY: gather-proof gather-proof-bad gather-bmc
+
+# PROOF
+gather-proof:
+	$(call formal_copy,rtl/trsv_gather.sv,$(FORMAL_BUILD)/rtl/trsv_gather.sv)
+	$(call formal_run,prove)
+	grep -q '^PASS' $(FORMAL_BUILD)/prove/status
+
+# BOUNDED CHECK
+# Twelve cycles from reset, which is no proof of the bound.
+gather-bmc:
+	$(call formal_copy,rtl/trsv_gather.sv,$(FORMAL_BUILD)/rtl/trsv_gather.sv)
+	$(call formal_run,bmc)
+	grep -q '^PASS' $(FORMAL_BUILD)/bmc/status
+
+# BAD INPUT
+# A copy that decodes a stream word onto three queued items lets a sixth item in, and the proof must fail.
+gather-proof-bad:
+	$(call formal_copy,rtl/trsv_gather.sv,$(FORMAL_BUILD)/bad_rtl/trsv_gather.sv)
+	sed -i 's/phase == STREAM \&\& q_count <= 3.d2;/phase == STREAM \&\& q_count <= 3'"'"'d3;/' $(FORMAL_BUILD)/bad_rtl/trsv_gather.sv
+	test "$$(diff rtl/trsv_gather.sv $(FORMAL_BUILD)/bad_rtl/trsv_gather.sv | grep -c '^> ')" -eq 6
+	$(call formal_run,bad)
+	grep -q '^FAIL' $(FORMAL_BUILD)/bad/status
