@@ -8,8 +8,10 @@ compared on random, sparse and dense patterns.
 
 The changed endpoints are rebuilt as condition ? target : released logic, with the condition found among
 the new netlist's nets and the target a constant or a net. The condition is decoded from nets of the routed
-netlist, chosen by their arrival in the released layout, and applied either at each endpoint or at nets of
-the released logic that decide all of them (a reset term, say). The plan whose endpoints are ready first,
+netlist, chosen by their arrival in the released layout, where a net is tapped only if its paths keep enough
+setup slack once the wire to the spare cells is added. It is applied at nets of the released logic that
+decide all of the endpoints (a reset term, say), and an endpoint that those leave undecided is mended at one
+early input of the gate that drives it, or else after that gate. The plan whose endpoints are ready first,
 and then the one of fewer cells, is mapped onto spare cells, each from the u_csr group while it has one of
 its type and otherwise from the nearest group. The patch is proved against the new netlist before it is
 written.
@@ -52,6 +54,8 @@ BUFFER = {"BUF": (("A",), lambda a, m: a)}
 # Input pins that may be swapped without changing the function: a gate is tried once per such order.
 SYMMETRIC = {"NAND2x1": [(0, 1)], "NOR2x1": [(0, 1)], "AOI21x1": [(0, 1)], "OAI21x1": [(0, 1)],
              "AOI22x1": [(0, 1), (2, 3)], "OAI22x1": [(0, 1), (2, 3)], "INV": []}
+# The changed registers' own spare group.
+HOME_GROUP = "u_csr"
 SPARE_NAME = re.compile(r"^spare_(.+)_(\d+)_([A-Za-z0-9]+)$")
 # Decode choice: the delay of one spare gate at SS, the weight of a cell against time, and how many of the
 # earliest factors are tried three at a time (ps).
@@ -61,6 +65,11 @@ TRIPLE_FACTORS = 40
 PLAN_STEP = 50
 # A released net of more loads than this is tapped through a spare buffer.
 ISOLATE_LOADS = 8
+# Delay that a tap adds to a released net: a pin, and a wire to the changed registers (ps, ps per um). A net
+# is tapped only if its paths keep TAP_MARGIN ps of setup slack at SS after that.
+TAP_PIN_DELAY = 5
+TAP_WIRE_DELAY = 1.0
+TAP_MARGIN = 30
 # A patch net that drives more pins than this gets an INVx2 rather than an INVx1.
 STRONG_LOADS = 6
 
@@ -81,7 +90,7 @@ def exhaustive_words(count):
 
 
 def popcount(value):
-    return bin(value).count("1")
+    return value.bit_count()
 
 
 # EVALUATION
@@ -209,6 +218,10 @@ def gates_over(sources, mask, gates=GATES):
 
 
 PREFERENCE = {"INV": 0, "NAND2x1": 1, "NOR2x1": 1, "AOI21x1": 2, "OAI21x1": 2, "AOI22x1": 3, "OAI22x1": 3}
+# Gate types that the home group has run out of weigh this much more, so that a network of the same size
+# in other types keeps the patch in the group.
+SCARCE_WEIGHT = 10
+preference = dict(PREFERENCE)
 synthesized = {}
 
 
@@ -218,7 +231,7 @@ def synthesize(pool_values, target, care, max_cost=3):
     pool_values, target and care are truth tables over the pool's combinations. Networks grow by levels:
     one gate, a gate on a one-gate network, then a small gate on two networks or on a two-gate one. Ties go
     to the more common gates."""
-    key = (tuple(pool_values), target, care, max_cost)
+    key = (tuple(pool_values), target, care, max_cost, tuple(sorted(preference.items())))
     if key not in synthesized:
         synthesized[key] = search_network(pool_values, target, care, max_cost)
     return synthesized[key]
@@ -249,7 +262,7 @@ def search_network(pool_values, target, care, max_cost):
 
     base = [(table, ("p", index)) for index, table in enumerate(pool_values)]
     for table, gate, inputs in gates_over(base, mask):
-        consider(table, 1, PREFERENCE[gate], [(gate, inputs)])
+        consider(table, 1, preference[gate], [(gate, inputs)])
     found = answer(1)
     if found or max_cost < 2:
         return found
@@ -257,7 +270,7 @@ def search_network(pool_values, target, care, max_cost):
     for inner, (_, weight, steps) in first:
         for table, gate, inputs in gates_over(base + [(inner, identity(steps))], mask):
             if identity(steps) in inputs:
-                consider(table, 2, weight + PREFERENCE[gate], steps + [(gate, inputs)])
+                consider(table, 2, weight + preference[gate], steps + [(gate, inputs)])
     found = answer(2)
     if found or max_cost < 3:
         return found
@@ -266,11 +279,11 @@ def search_network(pool_values, target, care, max_cost):
     for inner, (_, weight, steps) in second:
         for table, gate, inputs in gates_over(base + [(inner, identity(steps))], mask, small):
             if identity(steps) in inputs:
-                consider(table, 3, weight + PREFERENCE[gate], steps + [(gate, inputs)])
+                consider(table, 3, weight + preference[gate], steps + [(gate, inputs)])
     for (table_a, (_, weight_a, steps_a)), (table_b, (_, weight_b, steps_b)) in itertools.combinations(first, 2):
         for table, gate, inputs in gates_over([(table_a, identity(steps_a)), (table_b, identity(steps_b))], mask, small):
             if len(inputs) == 2:
-                consider(table, 3, weight_a + weight_b + PREFERENCE[gate], steps_a + steps_b + [(gate, inputs)])
+                consider(table, 3, weight_a + weight_b + preference[gate], steps_a + steps_b + [(gate, inputs)])
     return answer(3)
 
 
@@ -318,15 +331,16 @@ class Builder:
         return nets[-1]
 
 
-def pool_tables(pool, values, target, mask):
+def pool_tables(pool, values, target, mask, patterns=None):
     """Truth tables of pool nets over their own combinations, the care set (combinations that occur) and the
-    target, or None where the target is no function of the pool."""
+    target, or None where the target is no function of the pool. Patterns, where given, are the only search
+    patterns on which the target counts."""
     size = len(pool)
     tables = [0] * size
     care = 0
     table = 0
     for combo in range(1 << size):
-        selected = mask
+        selected = mask if patterns is None else patterns & mask
         for index, net in enumerate(pool):
             selected &= values[net] if combo >> index & 1 else ~values[net]
         if not selected:
@@ -354,7 +368,7 @@ def main():
     parser.add_argument("--patch", required=True)
     parser.add_argument("--report", required=True)
     parser.add_argument("--used", help="record of the spare cells used")
-    parser.add_argument("--arrivals", help="latest arrival of each net of the released layout at SS")
+    parser.add_argument("--arrivals", help="latest arrival and setup slack of each net of the released layout at SS")
     parser.add_argument("--check", action="store_true",
                         help="prove the given patch file against the new netlist and write nothing")
     parser.add_argument("--swap", help="INSTANCE:PIN:PIN, two inputs whose nets trade places before the proof")
@@ -648,14 +662,16 @@ def find_condition(new, routed, functions, changed, new_support, index, keys, re
 
 # PATCH SEARCH
 def read_arrivals(path):
-    """{net: latest arrival in ps} from the released layout, or nothing without a file."""
-    arrival = {}
+    """{net: latest arrival in ps} and {net: worst setup slack in ps} from the released layout, or nothing
+    without a file. A net that no path constrains has infinite slack."""
+    arrival, slack = {}, {}
     if path:
         for line in open(path):
             if line.strip() and not line.startswith("#"):
-                net, value = line.split()
+                net, value, room = line.split()
                 arrival[net] = float(value)
-    return arrival
+                slack[net] = float("inf") if room == "none" else float(room)
+    return arrival, slack
 
 
 def build_patch(new, routed, functions, changed, condition, arguments, report):
@@ -685,8 +701,33 @@ def build_patch(new, routed, functions, changed, condition, arguments, report):
             local_values[net] = leaf_value(key)
     # Ports are left out, because they reach the logic through their own buffers.
     factors = [net for net in local if local_values[net] & clear in (0, clear) and net not in routed.netlist.inputs]
-    arrival = read_arrivals(arguments.arrivals)
+    arrival, slack = read_arrivals(arguments.arrivals)
     latest = max(arrival.values(), default=0.0)
+
+    # A tapped factor gets a pin and a wire to the spare cells, which slow its released paths. Its arrival at
+    # the decode counts that wire, and a factor whose paths would keep less than TAP_MARGIN is not tapped.
+    points = [point[0] for point, _, _ in changed]
+    drivers = {net: routed.driver[net][0] for net in factors if net in routed.driver}
+    places, units = read_places(arguments.def_file, points + list(drivers.values()))
+    home = [sum(places[name][axis] for name in points if name in places) / max(1, sum(name in places for name in points))
+            for axis in (0, 1)]
+
+    def tap_delay(net):
+        place = places.get(drivers.get(net))
+        if place is None:
+            return TAP_PIN_DELAY
+        return TAP_PIN_DELAY + TAP_WIRE_DELAY * (abs(place[0] - home[0]) + abs(place[1] - home[1])) / units
+
+    if slack:
+        tapped = [net for net in factors if slack.get(net, 0.0) - tap_delay(net) >= TAP_MARGIN]
+        report.append(f"decode factors: {len(factors)}, of which {len(factors) - len(tapped)} would keep under "
+                      f"{TAP_MARGIN} ps of slack once tapped")
+        factors = tapped
+    # A factor tapped through a spare buffer (see ISOLATE_LOADS) is ready one gate later, for one more cell.
+    isolated = {net for net in factors if len(routed.loads.get(net, [])) > ISOLATE_LOADS}
+    arrival = dict(arrival)
+    for net in factors:
+        arrival[net] = arrival.get(net, latest) + tap_delay(net) + (GATE_DELAY if net in isolated else 0)
     factors.sort(key=lambda net: (arrival.get(net, latest), len(routed.loads.get(net, [])), net))
 
     # The decode that is ready first wins, each spare cell counting as CELL_WEIGHT ps.
@@ -703,7 +744,8 @@ def build_patch(new, routed, functions, changed, condition, arguments, report):
                     continue
                 ready = max(arrival.get(net, latest) for net in group) + GATE_DELAY * network.depth
                 loads = sum(len(routed.loads.get(net, [])) for net in group)
-                found.append((ready + CELL_WEIGHT * network.cost, loads, group, network, polarity_target == target,
+                cells = network.cost + len(isolated.intersection(group))
+                found.append((ready + CELL_WEIGHT * cells, loads, group, network, polarity_target == target,
                               ready))
     # Wider decodes: an AND of factors that are ready by a given time, each taking out the most cases where
     # the condition does not hold, built as a tree of NAND2 and NOR2.
@@ -715,11 +757,29 @@ def build_patch(new, routed, functions, changed, condition, arguments, report):
         network, positive = and_tree([local_values[net] & clear == clear for net in chosen])
         ready = max(arrival.get(net, latest) for net in chosen) + GATE_DELAY * network.depth
         loads = sum(len(routed.loads.get(net, [])) for net in chosen)
-        found.append((ready + CELL_WEIGHT * network.cost, loads, tuple(chosen), network, positive, ready))
+        cells = network.cost + len(isolated.intersection(chosen))
+        found.append((ready + CELL_WEIGHT * cells, loads, tuple(chosen), network, positive, ready))
     if not found:
         raise SystemExit("spare_eco: the condition is no function of the routed nets tried")
     found.sort(key=lambda entry: entry[:3])
+    report.append("decodes (score, ready at SS, factors):")
+    for entry in found[:6]:
+        report.append(f"  {entry[0]:6.0f} {entry[5]:6.0f}  {', '.join(entry[2])}")
     decode = found[0]
+
+    # What the home group has left once the decode is built steers the choice between networks of one size.
+    left = {}
+    for instance, (master, pins) in routed.netlist.instances.items():
+        match = SPARE_NAME.match(instance)
+        if match and match.group(1) == HOME_GROUP and all(net == f"spare_{HOME_GROUP}_tie_low" for pin, net in pins.items()
+                                                          if routed.directions[master][pin] != "output"):
+            kind = match.group(3)
+            kind = "INV" if kind.startswith("INV") else kind
+            left[kind] = left.get(kind, 0) + 1
+    for gate, _ in decode[3].gates:
+        left[gate] = left.get(gate, 0) - 1
+    for gate in PREFERENCE:
+        preference[gate] = PREFERENCE[gate] + (SCARCE_WEIGHT if left.get(gate, 0) <= 0 else 0)
     report.append(f"decode: {', '.join(decode[2])} ({decode[3].cost} spare cells"
                   + (f", ready at about {decode[5]:.0f} ps at SS)" if arrival else ")"))
 
@@ -811,6 +871,8 @@ def build_patch(new, routed, functions, changed, condition, arguments, report):
             goal = clear & wanted | (~clear & mask & released_values[net])
             if patched[net] == goal:
                 continue
+            if fix_at_driver(point, net, goal, builder, values, moves, literals):
+                continue
             values[net] = patched[net]
             pool = [net] + literals + ([target_nets[point]] if point in target_nets else [])
             if point in target_nets:
@@ -823,6 +885,58 @@ def build_patch(new, routed, functions, changed, condition, arguments, report):
                                  f"eco12_{point[0].split('$')[0].replace('.', '_').replace('[', '_').replace(']', '')}")
             moves.append((point[0], point[1], output))
         return builder, moves
+
+    def fix_at_driver(point, net, goal, builder, values, moves, literals):
+        """Rectifies one input pin of the gate that drives a changed endpoint, rather than adding gates after
+        it, so that the released paths through that gate keep their length. The gate's other pins read their
+        released nets again where the plan moved them. Only a pin whose new logic is ready before the gate's
+        latest other input is taken. Gives whether the endpoint was fixed so."""
+        if net not in routed.driver or len(routed.loads.get(net, [])) != 1:
+            return False
+        driver, _ = routed.driver[net]
+        master, _ = routed.netlist.instances[driver]
+        if is_sequential(master) or driver.startswith("spare_"):
+            return False
+        inputs = routed.inputs_of(driver)
+        kept = [move for move in moves if move[0] != driver]
+        base = {(instance, pin): values[output] for instance, pin, output in kept}
+        extra = [target_nets[point]] if point in target_nets else []
+        for other in extra:
+            values.setdefault(other, routed_value([other])[other])
+        best = None
+        for pin, source in inputs:
+            outputs = []
+            for constant in (0, mask):
+                overrides = dict(base)
+                overrides[(driver, pin)] = constant
+                outputs.append(routed_value([net], overrides)[net])
+            low, high = outputs
+            if (low ^ goal) & (high ^ goal):
+                continue
+            patterns = low ^ high
+            required = ~(high ^ goal) & mask
+            values.setdefault(source, routed_value([source])[source])
+            pool = list(dict.fromkeys([source] + literals + extra))[:5]
+            tables = pool_tables(pool, values, required, mask, patterns)
+            network = synthesize(*tables) if tables else None
+            if network is None or not isinstance(network.output, tuple):
+                continue
+            inputs_ready = [decode[5] if net_name in builder.values else arrival.get(net_name, latest)
+                            for net_name in pool]
+            ready = max(inputs_ready) + GATE_DELAY * network.depth
+            others = max((arrival.get(other, latest) for other_pin, other in inputs if other_pin != pin),
+                         default=0.0)
+            if ready > others:
+                continue
+            if best is None or (network.cost, ready) < best[:2]:
+                best = (network.cost, ready, pin, pool, network)
+        if best is None:
+            return False
+        _, _, pin, pool, network = best
+        output = builder.add(network, pool, values, mask, f"{driver}/{pin} for {point[0]}/{point[1]} under the condition",
+                             f"eco12_{point[0].split('$')[0].replace('.', '_').replace('[', '_').replace(']', '')}_{pin}")
+        moves[:] = kept + [(driver, pin, output)]
+        return True
 
     plans = [("at each endpoint", plan([]))]
 
@@ -1102,7 +1216,7 @@ def assign_spares(routed, builder, moves, decode, arguments, report):
                     points.append(position[load])
             if points:
                 position[output] = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-    home = "u_csr"
+    home = HOME_GROUP
 
     records, used = [], []
     used.append("# instance group function inputs output loads")
