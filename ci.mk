@@ -27,8 +27,8 @@ $(addprefix ci-function-,$(SIGNOFF_EARLIER)): ci-function-%: $(RELEASE_SOURCES)
 
 ci-unit: model-test fp-test periphery-test bench release-tests
 
-# The layout checks read the signed-off release, whose layout the flow's last stage is.
-CI_LAYOUT_CONFIG ?= trsv_1_1
+# The layout checks read the latest release, whose layout the flow's last stage is.
+CI_LAYOUT_CONFIG ?= $(SIGNOFF_LATEST)
 
 ci-layout:
 	$(SIGNOFF) run signoff/$(CI_LAYOUT_CONFIG).toml --only $(CI_LAYOUT_CHECKS) -j $(CI_JOBS) --out build/signoff/ci_layout
@@ -78,7 +78,7 @@ SIGNOFF_JOBS ?= 3
 .PHONY: signoff signoff-record own-checks layouts
 
 layouts:
-	$(MAKE) views picture release-gds
+	$(MAKE) views views-1-1 picture release-gds
 
 own-checks:
 	$(MAKE) check-release-1.0 check-release-1.1 eco-1-2 eco-1-2-bad check-floorplan check-final check-route bench \

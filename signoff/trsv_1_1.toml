@@ -21,30 +21,30 @@ reason = "the chip's top level keeps its floorplan and its view of the block, so
 workload = "test=workload,cases=cases"
 
 # RELEASED VIEWS
-# What the chip's top level reads, committed in views/ by make release-views.
+# Release 1.1's views as the top level read them, rebuilt by make views-1-1.
 [[rebuilt]]
-committed = "views/trsv.lef"
-built = "build/views/trsv.lef"
+committed = "release/1.1/views/trsv.lef"
+built = "build/views_1_1/trsv.lef"
 
 [[rebuilt]]
-committed = "views/trsv_slow.lib"
-built = "build/views/trsv_slow.lib"
+committed = "release/1.1/views/trsv_slow.lib"
+built = "build/views_1_1/trsv_slow.lib"
 
 [[rebuilt]]
-committed = "views/trsv_fast.lib"
-built = "build/views/trsv_fast.lib"
+committed = "release/1.1/views/trsv_fast.lib"
+built = "build/views_1_1/trsv_fast.lib"
 
 [[rebuilt]]
-committed = "views/trsv_func.sdc"
-built = "build/views/trsv_func.sdc"
+committed = "release/1.1/views/trsv_func.sdc"
+built = "build/views_1_1/trsv_func.sdc"
 
 [[rebuilt]]
-committed = "views/trsv_shift.sdc"
-built = "build/views/trsv_shift.sdc"
+committed = "release/1.1/views/trsv_shift.sdc"
+built = "build/views_1_1/trsv_shift.sdc"
 
 [[rebuilt]]
-committed = "views/scan_chains.txt"
-built = "build/views/scan_chains.txt"
+committed = "release/1.1/views/scan_chains.txt"
+built = "build/views_1_1/scan_chains.txt"
 
 # STRUCTURE
 [[allow]]
