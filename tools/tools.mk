@@ -41,8 +41,8 @@ simulate_netlist = $(call simulate_capped,$(1),-nospecify $(2))
 EQCHECK ?= eqcheck
 EQUIV_NETLIST ?= build/$(LAST_STAGE)/trsv.v
 # The job reads the latest release's RTL from its source copy, and the hints follow that RTL.
-EQUIV_RTL_FILES ?= $(RTL_FILES_1_1)
-EQUIV_HINTS ?= build/synth_1_1/stages
+EQUIV_RTL_FILES ?= $(RTL_FILES_1_2)
+EQUIV_HINTS ?= build/synth_1_2/stages
 EQUIV_BUDGET_S ?= 900
 EQUIV_BAD_BUDGET_S ?= 600
 EQUIV_LIBERTY = $(strip $(call slow_liberty,$(FLOW_VT)))
