@@ -1,5 +1,5 @@
 XPROP_BUILD := build/xprop
-XPROP_NETLISTS ?= synth synth_1_1 $(LAST_STAGE)
+XPROP_NETLISTS ?= synth synth_1_1 synth_1_2 $(LAST_STAGE)
 XPROP_RTL := $(filter rtl/%,$(BENCH_SOURCES))
 XPROP_MODELS := $(MEMORY_MODELS)
 XPROP_CLOCK_GATE := -v $(BENCH_VERILOG)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
