@@ -763,8 +763,11 @@ def build_patch(new, routed, functions, changed, condition, arguments, report):
         raise SystemExit("spare_eco: the condition is no function of the routed nets tried")
     found.sort(key=lambda entry: entry[:3])
     report.append("decodes (score, ready at SS, factors):")
-    for entry in found[:6]:
-        report.append(f"  {entry[0]:6.0f} {entry[5]:6.0f}  {', '.join(entry[2])}")
+    listed = []
+    for entry in found:
+        if entry[2] not in listed and len(listed) < 6:
+            listed.append(entry[2])
+            report.append(f"  {entry[0]:6.0f} {entry[5]:6.0f}  {', '.join(entry[2])}")
     decode = found[0]
 
     # What the home group has left once the decode is built steers the choice between networks of one size.
