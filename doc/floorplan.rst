@@ -336,8 +336,8 @@ die's south-west corner (``build/eco_1_1/spares.txt``):
      - 123.93, 47.25 to 126.68, 49.41
 
 Release 1.2 is a metal-only ECO that uses eight spare cells, all from the ``u_csr`` group: both NAND2x1,
-one NOR2x1, the AOI21x1, both INVx1, the INVx2 and one BUFx2 (``build/eco_1_2/spares_used.txt``). The other
-19 groups are untouched. What stays free:
+both NOR2x1, the OAI21x1, both INVx1 and the INVx2 (``build/eco_1_2/spares_used.txt``, r25). The other 19
+groups are untouched. What stays free:
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +346,7 @@ one NOR2x1, the AOI21x1, both INVx1, the INVx2 and one BUFx2 (``build/eco_1_2/sp
    * - Group
      - Spare cells left after release 1.2
    * - ``u_csr``
-     - NOR2x1, OAI21x1, AOI22x1, OAI22x1, BUFx2, TIEHIx1, TIELOx1 and SDFHx1 (8)
+     - AOI21x1, AOI22x1, OAI22x1, both BUFx2, TIEHIx1, TIELOx1 and SDFHx1 (8)
    * - ``u_regport``, ``u_sequencer``, ``u_gather``, ``u_factor_load``, ``u_vector_io``, ``g_lane[0]``,
        ``g_lane[7]``, ``u_accumulator``
      - all 17 of release 1.1
