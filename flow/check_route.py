@@ -95,7 +95,7 @@ def read_slack(path):
         count = re.fullmatch(r"router violations: (\d+)", line.strip())
         if count:
             router_count = int(count.group(1))
-        elif not re.match(r"(functional )?ECO: ", line):
+        elif not re.match(r"(functional |metal )?ECO: ", line):
             raise Unparsed(f"{path}: {line.strip()}")
         line = next_line()
     return tables, router_count
