@@ -110,15 +110,20 @@ module trsv_gather_formal #(
   logic       initialized;                  // low in the first cycle only
   logic [5:0] carried;                      // index items handed to the head record since the last block start
   logic       popped;                       // a block started at the last edge
+  logic       started;                      // a solve started at the last edge
+  logic       was_reset;                    // rst_n was low at the last edge
+  logic       was_running;
+  logic       kept_waiting;                 // the sequencer waited at the last edge and started no block
 
   initial initialized = 1'b0;
 
   always_ff @(posedge clk) begin
     initialized <= 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
     popped <= rst_n && !start && record_pop;
+    started <= rst_n && start;
+    was_reset <= !rst_n;
+    was_running <= run;
+    kept_waiting <= rst_n && !start && block_waiting && !record_pop;
   end
 
   always_ff @(posedge clk) begin
@@ -129,64 +134,63 @@ module trsv_gather_formal #(
     end
   end
 
+  // The checks below are immediate, so each one holds in the cycle that it names. That keeps an induction
+  // step to the cycles of the trace, which a sampled check would lengthen by one.
+
   // RESET AND START
-  // Clocks, resets and modes: every flop resets synchronously, so the first cycle is taken in reset.
-  m_first_reset : assume property (@(posedge clk)
-    initialized || !rst_n);
+  always_comb begin
+    // Clocks, resets and modes: every flop resets synchronously, so the first cycle is taken in reset.
+    m_first_reset : assume (initialized || !rst_n);
 
-  // Solve sequence: a solve starts only while the block is idle.
-  m_start_idle : assume property (@(posedge clk)
-    start -> !run);
+    // Solve sequence: a solve starts only while the block is idle.
+    m_start_idle : assume (!start || !run);
 
-  // Solve sequence: the sequencer runs from the cycle after the start.
-  m_run_after_start : assume property (@(posedge clk) disable iff (!initialized)
-    $past(start && rst_n) -> run);
+    if (initialized) begin
+      // Solve sequence: the sequencer runs from the cycle after the start.
+      m_run_after_start : assume (!started || run);
 
-  // Clocks, resets and modes: rst_n resets the compute side, so the sequencer stops.
-  m_run_after_reset : assume property (@(posedge clk) disable iff (!initialized)
-    !$past(rst_n) -> !run);
+      // Clocks, resets and modes: rst_n resets the compute side, so the sequencer stops.
+      m_run_after_reset : assume (!was_reset || !run);
 
-  // Solve sequence: once stopped by its end or an error, a solve stays stopped until the next start.
-  m_run_rises : assume property (@(posedge clk) disable iff (!initialized)
-    run && !$past(run) -> $past(start && rst_n));
+      // Solve sequence: once stopped by its end or an error, a solve stays stopped until the next start.
+      m_run_rises : assume (!run || was_running || started);
+    end
+  end
 
   // BLOCK ORDER
-  // Solve sequence: block 0 starts only when its refill is written, so the sequencer waits after a start.
-  m_wait_after_start : assume property (@(posedge clk) disable iff (!initialized)
-    $past(start && rst_n) -> block_waiting);
+  always_comb begin
+    if (initialized) begin
+      // Solve sequence: block 0 starts only when its refill is written, so the sequencer waits after a start.
+      m_wait_after_start : assume (!started || block_waiting);
 
-  // The sequencer waits only inside a solve.
-  m_wait_in_solve : assume property (@(posedge clk)
-    block_waiting -> run);
+      // Refill: a block starts on a record pop and then runs until its last beat issues.
+      m_run_after_pop : assume (!popped || !block_waiting);
 
-  // Refill: a block starts on a record pop and then runs until its last beat issues.
-  m_run_after_pop : assume property (@(posedge clk) disable iff (!initialized)
-    $past(record_pop && rst_n && !start) -> !block_waiting);
+      // Refill: a waiting sequencer leaves that state only by starting the next block.
+      m_wait_until_pop : assume (!kept_waiting || !run || block_waiting);
+    end
 
-  // Refill: a waiting sequencer leaves that state only by starting the next block.
-  m_wait_until_pop : assume property (@(posedge clk) disable iff (!initialized)
-    $past(block_waiting && !record_pop && rst_n && !start) && run -> block_waiting);
+    // Solve sequence: the sequencer waits for a block's refill only between a solve's start and its end.
+    m_wait_in_solve : assume (!block_waiting || run);
 
-  // Refill: block k+1 starts when its items are written and block k's last beat has issued.
-  m_pop_complete : assume property (@(posedge clk)
-    record_pop -> run && record_valid && record_complete);
+    // Refill: block k+1 starts when its items are written and block k's last beat has issued.
+    m_pop_complete : assume (!record_pop || (run && record_valid && record_complete));
 
-  // Program errors: a bad header or an index-item count that differs stops the solve at that block.
-  m_pop_good : assume property (@(posedge clk)
-    record_pop -> !record_bad && 7'(carried) + 7'(item_valid) == 7'(record_index_items));
+    // Program errors: a bad header or an index-item count that differs stops the solve at that block.
+    m_pop_good : assume (!record_pop || (!record_bad && 7'(carried) + 7'(item_valid) == 7'(record_index_items)));
+  end
 
   // INDEX ITEMS
-  // Refill: a beat hands over an index item only for the head record while its block runs.
-  m_item_in_block : assume property (@(posedge clk)
-    item_valid -> run && !block_waiting && record_valid && !record_bad);
+  always_comb begin
+    // Refill: a beat hands over an index item only for the head record while its block runs.
+    m_item_in_block : assume (!item_valid || (run && !block_waiting && record_valid && !record_bad));
 
-  // Hazard rules, Issue: a beat with an item stalls until the gather can take it.
-  m_item_ready : assume property (@(posedge clk)
-    item_valid -> item_ready);
+    // Hazard rules, Issue: a beat with an item stalls until the gather can take it.
+    m_item_ready : assume (!item_valid || item_ready);
 
-  // Block stream: the head record's index items are carried by the previous block's beats.
-  m_item_count : assume property (@(posedge clk)
-    item_valid -> carried < record_index_items);
+    // Block stream: the head record's index items are carried by the previous block's beats.
+    m_item_count : assume (!item_valid || carried < record_index_items);
+  end
 
   // GATHER STATE
   logic       feeding;                      // stream or index items of the record at feed_pos still to come
@@ -227,101 +231,127 @@ module trsv_gather_formal #(
   assign full = &u_gather.s_valid;
 
   // RECORD INVARIANTS
-  a_records_in_order : assert property (@(posedge clk) disable iff (!initialized)
-    u_gather.rec_valid[1] -> u_gather.rec_valid[0]);
+  always_comb begin
+    if (initialized) begin
+      a_records_in_order : assert (!u_gather.rec_valid[1] || u_gather.rec_valid[0]);
 
-  a_stream_left : assert property (@(posedge clk) disable iff (!initialized)
-    u_gather.phase == STREAM -> u_gather.stream_left != 6'd0);
+      a_stream_left : assert (u_gather.phase != STREAM || u_gather.stream_left != 6'd0);
 
-  a_index_left : assert property (@(posedge clk) disable iff (!initialized)
-    u_gather.phase == INDEX -> u_gather.index_left != 6'd0 && u_gather.stream_left == 6'd0);
+      a_index_left : assert (u_gather.phase != INDEX || (u_gather.index_left != 6'd0 && u_gather.stream_left == 6'd0));
 
-  a_feed_record : assert property (@(posedge clk) disable iff (!initialized)
-    feeding -> u_gather.rec_valid[u_gather.feed_pos] && !u_gather.rec_bad[u_gather.feed_pos]
-               && (u_gather.feed_pos || !u_gather.rec_valid[1]));
+      a_feed_record : assert (!feeding || (u_gather.rec_valid[u_gather.feed_pos] && !u_gather.rec_bad[u_gather.feed_pos]
+                                           && (u_gather.feed_pos || !u_gather.rec_valid[1])));
 
-  // A bad header stops the parser, and the sequencer never starts its block.
-  a_bad_stops : assert property (@(posedge clk) disable iff (!initialized)
-    |(u_gather.rec_valid & u_gather.rec_bad) -> u_gather.phase == STOP && !(u_gather.rec_valid[1] && u_gather.rec_bad[0]));
+      // A bad header stops the parser, and the sequencer never starts its block.
+      a_bad_stops : assert (!(|(u_gather.rec_valid & u_gather.rec_bad))
+                            || (u_gather.phase == STOP && !(u_gather.rec_valid[1] && u_gather.rec_bad[0])));
+    end
+  end
 
   for (genvar r = 0; r < 2; r++) begin : g_record
-    a_record_empty : assert property (@(posedge clk) disable iff (!initialized)
-      !u_gather.rec_valid[r] -> expected[r] == 8'd0);
+    always_comb begin
+      if (initialized) begin
+        a_record_empty : assert (u_gather.rec_valid[r] || expected[r] == 8'd0);
 
-    a_record_size : assert property (@(posedge clk) disable iff (!initialized)
-      u_gather.rec_valid[r] && !u_gather.rec_bad[r] -> u_gather.write_left[r] <= 6'd32 && u_gather.rec_index[r] <= 6'd32);
+        a_record_size : assert (!u_gather.rec_valid[r] || u_gather.rec_bad[r]
+                                || (u_gather.write_left[r] <= 6'd32 && u_gather.rec_index[r] <= 6'd32));
 
-    // Every item of a good record is counted once, from its header until its file write.
-    a_record_count : assert property (@(posedge clk) disable iff (!initialized)
-      u_gather.rec_valid[r] && !u_gather.rec_bad[r] -> 8'(u_gather.write_left[r]) == expected[r]);
+        // Every item of a good record is counted once, from its header until its file write.
+        a_record_count : assert (!u_gather.rec_valid[r] || u_gather.rec_bad[r]
+                                 || 8'(u_gather.write_left[r]) == expected[r]);
+      end
+    end
   end
 
   // INDEX ITEM INVARIANTS
-  a_carried_idle : assert property (@(posedge clk) disable iff (!initialized)
-    !u_gather.rec_valid[0] || u_gather.rec_bad[0] -> carried == 6'd0);
+  always_comb begin
+    if (initialized) begin
+      a_carried_idle : assert ((u_gather.rec_valid[0] && !u_gather.rec_bad[0]) || carried == 6'd0);
 
-  a_carried_count : assert property (@(posedge clk) disable iff (!initialized)
-    carried <= u_gather.rec_index[0]);
+      a_carried_count : assert (carried <= u_gather.rec_index[0]);
 
-  a_carried_head : assert property (@(posedge clk) disable iff (!initialized)
-    u_gather.rec_valid[0] && !u_gather.rec_bad[0] ->
-      carried + (feeding && !u_gather.feed_pos ? u_gather.index_left : 6'd0) == u_gather.rec_index[0]);
+      a_carried_head : assert (!u_gather.rec_valid[0] || u_gather.rec_bad[0]
+                               || carried + (feeding && !u_gather.feed_pos ? u_gather.index_left : 6'd0)
+                                  == u_gather.rec_index[0]);
 
-  // Index items of the record behind the head come only once it is the head, so its parser waits for them.
-  a_behind_index : assert property (@(posedge clk) disable iff (!initialized)
-    u_gather.rec_valid[1] && !u_gather.rec_bad[1] ->
-      u_gather.rec_index[1] == (feeding ? u_gather.index_left : 6'd0));
+      // Index items of the record behind the head come only once it is the head, so its parser waits for them.
+      a_behind_index : assert (!u_gather.rec_valid[1] || u_gather.rec_bad[1]
+                               || u_gather.rec_index[1] == (feeding ? u_gather.index_left : 6'd0));
+    end
+  end
 
   // BANK READ INVARIANTS
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    a_read_1 : assert property (@(posedge clk) disable iff (!initialized)
-      u_gather.read_valid_1[b] -> u_gather.s_valid[u_gather.read_slot_1[b]]
-                                  && !u_gather.s_arrived[u_gather.read_slot_1[b]]
-                                  && u_gather.s_unknown[u_gather.read_slot_1[b]][2:1] == 2'(b));
-    a_read_2 : assert property (@(posedge clk) disable iff (!initialized)
-      u_gather.read_valid_2[b] -> u_gather.s_valid[u_gather.read_slot_2[b]]
-                                  && !u_gather.s_arrived[u_gather.read_slot_2[b]]
-                                  && u_gather.s_unknown[u_gather.read_slot_2[b]][2:1] == 2'(b));
-    a_read_apart : assert property (@(posedge clk) disable iff (!initialized)
-      u_gather.read_valid_1[b] && u_gather.read_valid_2[b] -> u_gather.read_slot_1[b] != u_gather.read_slot_2[b]);
+    always_comb begin
+      if (initialized) begin
+        a_read_1 : assert (!u_gather.read_valid_1[b]
+                           || (u_gather.s_valid[u_gather.read_slot_1[b]]
+                               && !u_gather.s_arrived[u_gather.read_slot_1[b]]
+                               && u_gather.s_unknown[u_gather.read_slot_1[b]][2:1] == 2'(b)));
+        a_read_2 : assert (!u_gather.read_valid_2[b]
+                           || (u_gather.s_valid[u_gather.read_slot_2[b]]
+                               && !u_gather.s_arrived[u_gather.read_slot_2[b]]
+                               && u_gather.s_unknown[u_gather.read_slot_2[b]][2:1] == 2'(b)));
+        a_read_apart : assert (!(u_gather.read_valid_1[b] && u_gather.read_valid_2[b])
+                               || u_gather.read_slot_1[b] != u_gather.read_slot_2[b]);
+      end
+    end
   end
 
   // Four reads started in one cycle leave at most two items, because only a queue of four or more can start
   // them and no stream word is decoded then.
-  a_reads_started : assert property (@(posedge clk) disable iff (!initialized)
-    4'(u_gather.read_valid_1[0]) + 4'(u_gather.read_valid_1[1]) + 4'(u_gather.read_valid_1[2])
-      + 4'(u_gather.read_valid_1[3]) + 4'(u_gather.q_count) <= 4'd6);
+  always_comb begin
+    if (initialized) begin
+      a_reads_started : assert (4'(u_gather.read_valid_1[0]) + 4'(u_gather.read_valid_1[1])
+                                + 4'(u_gather.read_valid_1[2]) + 4'(u_gather.read_valid_1[3])
+                                + 4'(u_gather.q_count) <= 4'd6);
+    end
+  end
 
   for (genvar s = 0; s < 8; s++) begin : g_slot
-    a_slot_in_flight : assert property (@(posedge clk) disable iff (!initialized)
-      u_gather.s_valid[s] && !u_gather.s_arrived[s] ->
-        u_gather.read_valid_1[u_gather.s_unknown[s][2:1]] && u_gather.read_slot_1[u_gather.s_unknown[s][2:1]] == 3'(s)
-        || u_gather.read_valid_2[u_gather.s_unknown[s][2:1]] && u_gather.read_slot_2[u_gather.s_unknown[s][2:1]] == 3'(s));
+    always_comb begin
+      if (initialized) begin
+        a_slot_in_flight : assert (!u_gather.s_valid[s] || u_gather.s_arrived[s]
+          || (u_gather.read_valid_1[u_gather.s_unknown[s][2:1]]
+              && u_gather.read_slot_1[u_gather.s_unknown[s][2:1]] == 3'(s))
+          || (u_gather.read_valid_2[u_gather.s_unknown[s][2:1]]
+              && u_gather.read_slot_2[u_gather.s_unknown[s][2:1]] == 3'(s)));
+      end
+    end
   end
 
   // BEHIND RECORD INVARIANTS
   // While a block runs, items of the record behind the head are decoded three at a time and never written.
-  a_behind_stream : assert property (@(posedge clk) disable iff (!initialized)
-    running && u_gather.rec_valid[1] && u_gather.phase == STREAM -> behind % 8'd3 == 8'd0);
+  always_comb begin
+    if (initialized) begin
+      a_behind_stream : assert (!(running && u_gather.rec_valid[1] && u_gather.phase == STREAM)
+                                || behind % 8'd3 == 8'd0);
 
-  a_behind_done : assert property (@(posedge clk) disable iff (!initialized)
-    running && u_gather.rec_valid[1] && u_gather.phase != STREAM -> queued[1] <= 3'd4 || behind % 8'd3 == 8'd0);
+      a_behind_done : assert (!(running && u_gather.rec_valid[1] && u_gather.phase != STREAM)
+                              || queued[1] <= 3'd4 || behind % 8'd3 == 8'd0);
+    end
+  end
 
   // FULL BUFFER
   // A full buffer of head items needs a cycle without writes before it, which only a block start from the
   // record behind gives. The queue is then short of five, or of two before a decode, by the count above.
-  a_full_after_pop : assert property (@(posedge clk) disable iff (!initialized)
-    run && full && behind == 8'd0 -> popped);
+  always_comb begin
+    if (initialized) begin
+      a_full_after_pop : assert (!(run && full && behind == 8'd0) || popped);
 
-  a_popped_stream : assert property (@(posedge clk) disable iff (!initialized)
-    popped && run && full && u_gather.phase == STREAM -> head % 8'd3 == 8'd0);
+      a_popped_stream : assert (!(popped && run && full && u_gather.phase == STREAM) || head % 8'd3 == 8'd0);
 
-  a_popped_done : assert property (@(posedge clk) disable iff (!initialized)
-    popped && run && full && u_gather.phase != STREAM -> queued[0] <= 3'd4 || head % 8'd3 == 8'd0);
+      a_popped_done : assert (!(popped && run && full && u_gather.phase != STREAM)
+                              || queued[0] <= 3'd4 || head % 8'd3 == 8'd0);
+    end
+  end
 
   // QUEUE BOUND
   // Refill: the sixth slot of the item queue is never used.
-  a_queue_bound : assert property (@(posedge clk) disable iff (!initialized)
-    u_gather.q_count <= 3'(QUEUE_LIMIT));
+  always_comb begin
+    if (initialized) begin
+      a_queue_bound : assert (u_gather.q_count <= 3'(QUEUE_LIMIT));
+    end
+  end
 
 endmodule
