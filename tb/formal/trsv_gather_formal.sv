@@ -230,6 +230,123 @@ module trsv_gather_formal #(
   assign head = 8'(queued[0]) + 8'(buffered[0]);
   assign full = &u_gather.s_valid;
 
+  // ITEM MOVES
+  // Items taken from the queue, written from the buffer and added behind the queue in this cycle, by record.
+  // An item keeps its record across a block start, which moves record 1 to record 0.
+  logic [7:0] taken [2];
+  logic [7:0] added;
+  logic [7:0] queue_next [2];
+  logic [7:0] buffer_next [2];
+  logic [7:0] queue_predicted [2];
+  logic [7:0] buffer_predicted [2];
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      taken[r] = '0;
+      for (int k = 0; k < 4; k++) begin
+        if (u_gather.take[k] && u_gather.q_pos[k] == 1'(r)) begin
+          taken[r] = taken[r] + 8'd1;
+        end
+      end
+    end
+    added = 8'(item_valid);
+    if (u_gather.decode) begin
+      added = added + 8'(u_gather.decode_count);
+    end
+
+    queue_next[0] = 8'(queued[0]) - taken[0];
+    queue_next[1] = 8'(queued[1]) - taken[1];
+    buffer_next[0] = 8'(buffered[0]) - 8'(u_gather.write_count[0]) + taken[0];
+    buffer_next[1] = 8'(buffered[1]) - 8'(u_gather.write_count[1]) + taken[1];
+    if (u_gather.feed_pos) begin
+      queue_next[1] = queue_next[1] + added;
+    end else begin
+      queue_next[0] = queue_next[0] + added;
+    end
+    if (record_pop) begin
+      queue_next[0] = queue_next[0] + queue_next[1];
+      queue_next[1] = '0;
+      buffer_next[0] = buffer_next[0] + buffer_next[1];
+      buffer_next[1] = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 2; r++) begin
+      if (!rst_n || start) begin
+        queue_predicted[r] <= '0;
+        buffer_predicted[r] <= '0;
+      end else begin
+        queue_predicted[r] <= queue_next[r];
+        buffer_predicted[r] <= buffer_next[r];
+      end
+    end
+  end
+
+  // SLOT MOVES
+  // The buffer slots written and allocated in this cycle, by record, against the counts that the steps use.
+  logic [7:0] written;
+  logic [7:0] held [2];
+  logic [7:0] placed [2];
+
+  function automatic logic [7:0] slot_count(input logic [7:0] slots);
+    logic [7:0] count;
+    count = '0;
+    for (int s = 0; s < 8; s++) begin
+      count = count + 8'(slots[s]);
+    end
+    return count;
+  endfunction
+
+  assign written = u_gather.write_slot_hot[0] | u_gather.write_slot_hot[1];
+
+  always_comb begin
+    for (int r = 0; r < 2; r++) begin
+      for (int s = 0; s < 8; s++) begin
+        held[r][s] = u_gather.s_valid[s] && u_gather.s_pos[s] == 1'(r);
+        placed[r][s] = u_gather.allocate[s] && u_gather.q_pos[u_gather.allocate_candidate[s]] == 1'(r);
+      end
+    end
+  end
+
+  always_comb begin
+    if (initialized) begin
+      a_written_apart : assert ((u_gather.write_slot_hot[0] & u_gather.write_slot_hot[1]) == 8'd0
+                                && (written & ~u_gather.s_valid) == 8'd0);
+
+      a_placed_free : assert ((u_gather.allocate & u_gather.s_valid) == 8'd0);
+    end
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_move
+    always_comb begin
+      if (initialized) begin
+        a_written_count : assert (8'(u_gather.write_count[r]) == slot_count(written & held[r]));
+
+        a_placed_count : assert (taken[r] == slot_count(placed[r]));
+      end
+    end
+  end
+
+  // QUEUE AND BUFFER STEPS
+  // Each count follows from the last cycle's moves, so the record counts below need no reasoning about how
+  // the queue closes up or which buffer slot an item takes.
+  always_comb begin
+    if (initialized) begin
+      a_queue_slots : assert (u_gather.q_count <= 3'd6);
+    end
+  end
+
+  for (genvar r = 0; r < 2; r++) begin : g_step
+    always_comb begin
+      if (initialized) begin
+        a_queue_step : assert (8'(queued[r]) == queue_predicted[r]);
+
+        a_buffer_step : assert (8'(buffered[r]) == buffer_predicted[r]);
+      end
+    end
+  end
+
   // RECORD INVARIANTS
   always_comb begin
     if (initialized) begin
