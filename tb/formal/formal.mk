@@ -7,8 +7,8 @@ formal_copy = mkdir -p $(dir $(2)) \
   && sed 's/ |-> / -> /' $(1) > $(2) \
   && test "$$(diff $(1) $(2) | grep -c '^> ')" -eq 5
 
-# A run passes only on the status line that sby writes for a finished proof, so that a timeout, a crash or
-# an undecided result fails.
+# A run passes only on the status line that sby writes for a finished proof or a reached cover, so that a
+# timeout, a crash or an undecided result fails.
 formal_run = rm -rf $(FORMAL_BUILD)/$(1) \
   && { $(SBY) -f -d $(FORMAL_BUILD)/$(1) tb/formal/gather.sby $(1) > $(FORMAL_BUILD)/$(1).log 2>&1; true; } \
   && grep -v 'Warning' $(FORMAL_BUILD)/$(1).log | grep 'summary\|DONE' ; cat $(FORMAL_BUILD)/$(1)/status
@@ -19,13 +19,15 @@ formal_pass = $(call formal_run,$(1)) && grep -q '^PASS' $(FORMAL_BUILD)/$(1)/st
 
 # PROOF
 # Lemmas first, then the moves and steps that count items, then the bound, each task assuming only what the
-# tasks before it proved.
+# tasks before it proved. The cover then shows that five queued items and a full buffer after a block start
+# are reachable under the assumptions.
 gather-proof:
 	$(call formal_copy,rtl/trsv_gather.sv,$(FORMAL_BUILD)/rtl/trsv_gather.sv)
 	$(call formal_pass,lemmas)
 	$(call formal_pass,moves)
 	$(call formal_pass,steps)
 	$(call formal_pass,prove)
+	$(call formal_pass,cover)
 
 # BOUNDED CHECK
 # Twelve cycles from reset, which is no proof of the bound.

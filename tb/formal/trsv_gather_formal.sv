@@ -471,4 +471,17 @@ module trsv_gather_formal #(
     end
   end
 
+  // REACHED STATES
+  // The assumptions still allow a queue of five and the full buffer that the bound's argument turns on, so the
+  // bound is not met for want of traces.
+  always_comb begin
+    if (initialized) begin
+      c_queue_five : cover (u_gather.q_count == 3'(QUEUE_LIMIT));
+
+      c_full_popped : cover (popped && run && full);
+
+      c_full_item : cover (full && item_valid);
+    end
+  end
+
 endmodule
