@@ -257,7 +257,7 @@ Each trace is given as the stimulus that a directed test needs. Unknowns are a, 
 Item-queue bound over the gather RTL
 ------------------------------------
 
-We tried to prove over ``rtl/trsv_gather.sv`` that the item queue never holds more than five items (``q_count`` at most 5), so that slot 5 of ``q_entry`` is never written with a queued item. The proof is undecided. The bound still rests on the exhaustive search of the Refill section and on the testbench assertion.
+``make gather-proof`` proves over ``rtl/trsv_gather.sv`` that the item queue never holds more than five items (``q_count`` at most 5), so slot 5 of ``q_entry`` never holds a queued item. It holds under the assumptions listed below. The exhaustive search of the Refill section and the testbench assertion stay as they are.
 
 The wrapper ``tb/formal/trsv_gather_formal.sv`` drives the gather's inputs freely under these assumptions, each taken from a rule of the specification:
 
@@ -269,9 +269,38 @@ The wrapper ``tb/formal/trsv_gather_formal.sv`` drives the gather's inputs freel
 - A popped record is good and its index-item count equals the items carried (Program errors).
 - An index item is handed over only for a good head record while its block runs, only while the gather is ready, and never beyond the record's count (Refill, Hazard rules Issue, Block stream).
 
-Stream words, bank data, marks, broadcasts and the destination list are free. The sequencer may also end a block and wait in any cycle, which is more than it does. The gather's own assertions are proved with the bound, except the two on marks and broadcasts, which depend on the sequencer and are removed. The reader takes no ``|->``, so the gather is read from a copy in ``build/formal`` in which only those five assertion lines have ``->`` in its place, and make checks that no other line differs.
+Stream words, bank data, marks, broadcasts and the destination list are free. The sequencer may also end a block in any cycle and hold back the start of a block whose record is complete, which is more than it does. The gather's own assertions are proved too, except the two on marks and broadcasts, which depend on the sequencer and are removed. The reader takes no ``|->``, so the gather is read from a copy in ``build/formal`` in which only those five assertion lines have ``->`` in its place, and make checks that no other line differs.
 
-The wrapper adds lemmas (record counts, bank reads in flight, items of the record behind the head, the full buffer after a block start) as assertions to be proved with the bound. What was run:
+How the proof is split
+~~~~~~~~~~~~~~~~~~~~~~
+
+The bound alone is not inductive, so the wrapper adds lemmas, and the proof runs as four sby tasks. Each task proves its own group and takes the groups of the tasks before it as assumptions, never one of its own or a later one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Engine
+     - Proves
+   * - ``lemmas``
+     - abc pdr
+     - Record order, the feeding record's counts, index items carried, bank reads in flight, the reads started in the cycle before against the queue's length, a full buffer only after a block start, at most six queued items, and the gather's own assertions
+   * - ``moves``
+     - smtbmc yices, induction depth 1
+     - The buffer slots written and allocated in a cycle, counted by record, equal the write count and the items taken from the queue
+   * - ``steps``
+     - smtbmc yices, induction depth 1
+     - The queue and buffer counts of each record equal the last cycle's counts after its moves, with record 1 moved to record 0 by a block start
+   * - ``prove``
+     - smtbmc yices, induction depth 1
+     - Each good record's write count equals its items in the queue, the buffer and the parser, the items of the record behind the head come three at a time, the full-buffer cases after a block start, and the bound
+
+The checks in the wrapper are immediate, so each holds in the cycle that it names. The first version sampled them at the clock edge, and smtbmc's induction at depth 1 then failed in about a second on the four-reads lemma. Its counterexample held five queued items and three reads started in the first cycle of the trace, where a sampled check had never been applied. With immediate checks, abc pdr proved 41 of the 52 properties on their own in 600 s, but not the record counts, which need the bound, nor the bound, which needs them. Proved together, the same induction at depth 1 ran for 600 s without an answer in yices. The record count sums a queue that closes up and a buffer whose slots are allocated by rank, and the solver must follow every item through both. The ``moves`` and ``steps`` lemmas state that bookkeeping one cycle at a time, and each task then takes seconds.
+
+Results
+~~~~~~~
+
+The figures come from one run of each target on the build machine. ``make gather-proof`` took 2 min 10 s in all. A task passes only on the PASS status of a finished sby run, so a timeout (600 s per task), a crash or an undecided result fails the target.
 
 .. list-table::
    :header-rows: 1
@@ -280,17 +309,38 @@ The wrapper adds lemmas (record counts, bank reads in flight, items of the recor
      - Engine
      - Result
      - Time
+   * - ``make gather-proof``, task ``lemmas``
+     - abc pdr
+     - PASS, 41 properties
+     - 94 s
+   * - task ``moves``
+     - smtbmc yices, depth 1
+     - PASS, 6 properties
+     - 1 s
+   * - task ``steps``
+     - smtbmc yices, depth 1
+     - PASS, 4 properties
+     - 24 s
+   * - task ``prove``
+     - smtbmc yices, depth 1
+     - PASS, 12 properties with the bound
+     - 3 s
+   * - task ``cover``
+     - smtbmc yices, 24 cycles
+     - PASS, with five queued items at cycle 9, a full buffer in the cycle after a block start at cycle 13, and an index item handed over onto a full buffer at cycle 13
+     - 6 s
+   * - ``make gather-proof-bad``
+     - abc pdr on the bound alone
+     - FAIL as required, trace of 10 cycles
+     - 4 s
    * - ``make gather-bmc``
      - smtbmc yices, 12 cycles from reset
      - PASS (bounded, no proof)
-     - 33 s
-   * - ``make gather-proof``
-     - abc pdr on all properties ORed
-     - TIMEOUT at frame 7
-     - 600 s
-   * - k-induction (scratch run, not a target)
-     - smtbmc yices, depth 3
-     - base case passed, induction step TIMEOUT
-     - 1,100 s
+     - 56 s
 
-So no unbounded result exists. We did not get to split the lemmas, strengthen them from an induction counterexample, try other engines, or run the bad copy (``make gather-proof-bad``, a decode allowed at three queued items) and the cover of five queued items. ``make gather-proof`` therefore fails, and the fact about slot 5 remains unproved over the RTL.
+The cover shows that the assumptions leave a queue of five and the full-buffer cases reachable, so the proof is not met for want of traces. ``make gather-proof-bad`` changes one line of the copy, so that a stream word is decoded onto three queued items, and checks that the copy differs from the RTL in the five assertion lines and that line alone. The bad copy is checked on the bound alone, because an assumed lemma could hide its failure. In its trace three queued items share one bank, one of them starts its read, and a decoded word and an index item arrive in the same cycle, which gives six.
+
+Not covered
+~~~~~~~~~~~
+
+The proof covers the gather alone, under the assumptions above. It does not show that the sequencer keeps to them. The testbench asserts the bound in every run, with the real sequencer. Sign-off's mutant run was not repeated, so mutant 23 still counts as a survivor there, although the proof shows that slot 5 never holds a queued item.
