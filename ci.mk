@@ -82,7 +82,7 @@ layouts:
 
 own-checks:
 	$(MAKE) check-release-1.0 check-release-1.1 eco-1-2 eco-1-2-bad check-floorplan check-final check-route bench \
-	    release-tests scan-sim xprop-sim equivalence
+	    release-tests scan-sim xprop-sim equivalence gather-proof gather-proof-bad
 
 # $(1) is the configuration, $(2) the bar. Each run writes its own log, whose verdict is shown.
 define signoff_release
