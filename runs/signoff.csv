@@ -31,3 +31,22 @@ trsv-1.1,setup_slack_ns,0.021369
 trsv-1.1,synth_cells,58530
 trsv-1.1,timed_endpoints,42979
 trsv-1.1,wire_length_um,610057
+trsv-1.2,bench_clear_ack_cycles,4
+trsv-1.2,bench_lost_overruns,0
+trsv-1.2,bench_overrun_solves,6
+trsv-1.2,bench_refill16_solve_cycles,150
+trsv-1.2,bench_result_cycles,14
+trsv-1.2,bench_solve_cycles,1070
+trsv-1.2,cell_area_um2,10077.5
+trsv-1.2,core_area_um2,39892.6
+trsv-1.2,die_area_um2,40956.4
+trsv-1.2,excepted_endpoints,2392
+trsv-1.2,exceptions,16
+trsv-1.2,hold_slack_ns,0.007811
+trsv-1.2,max_delays_ns,0.833
+trsv-1.2,period_ns,0.833
+trsv-1.2,power_mw,154.774
+trsv-1.2,setup_slack_ns,0.021369
+trsv-1.2,synth_cells,56667
+trsv-1.2,timed_endpoints,42979
+trsv-1.2,wire_length_um,610162
