@@ -74,7 +74,10 @@ and ``eco_isolate_20_net``. Eight spare cells of ``u_csr`` carry it, and no othe
 
 The derivation proves all 16 changed endpoints equal to release 1.2's synthesized netlist before it writes
 the patch (bits 1 to 15 exhaustively over 21 inputs, bit 0 on 3,145,728 patterns over its 34 inputs, which
-is not exhaustive). The router rerouted 17 nets with 0 violations. Sign-off's equiv proves the whole netlist.
+is not exhaustive). The ECO stage stops if any cell is added, removed, moved or resized, and none was: the
+cell count and every cell's master and place equal release 1.1's, which sign-off's frozen check confirms
+for the base layers. The router rerouted 17 nets with 0 violations. Sign-off's equiv proves the whole
+netlist.
 
 Results
 -------
