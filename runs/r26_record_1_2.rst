@@ -70,7 +70,9 @@ release 1.2 RTL, 56,667, is only the equivalence reference, since the layout is 
 
 After the run, ``make check-final`` gave an SLVT share of 18.9% and hold buffers at 4.0% of the cell area,
 and ``make check-route`` passed on the ECO's summary, with 0 router violations in every routed stage.
-``make read-views`` read the committed release 1.2 views as the top level would: every model arc lies
+Release 1.2's own testbench with its latency probes (``make -C build/source_1_2 bench``) passed its 12
+runs: every lane operand was read one cycle after its registered index, and every row's result reached the
+file and the vector bank within 13 cycles. ``make read-views`` read the committed release 1.2 views as the top level would: every model arc lies
 within 0.1 ps of release 1.1's (r21), and the SDC views on the routed netlist give 14.9 ps of setup and
 8.8 ps of hold at SS in the functional mode, as in release 1.1, with the same 42 unconstrained endpoints.
 
