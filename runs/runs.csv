@@ -27,3 +27,5 @@ r22,2026-12-22,release,21.4,0.0,7.5,0,0,26159,68280
 r24,2026-12-22,metal_eco,17.0,,8.0,0,0,26159,
 r25,2026-12-22,metal_eco,21.4,0.0,7.8,0,0,26159,
 r26,2026-12-22,record,21.4,0.0,7.8,0,0,26159,68280
+r27,2026-12-22,release_failed,21.4,0.0,7.8,0,0,26159,68280
+r28,2026-12-22,record,21.4,0.0,7.5,0,0,26159,68280

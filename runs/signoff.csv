@@ -15,6 +15,7 @@ trsv,setup_slack_ns,0.021407
 trsv,synth_cells,55521
 trsv,timed_endpoints,42792
 trsv,wire_length_um,604074
+trsv-1.1,bench_overrun_solves,5
 trsv-1.1,bench_refill16_solve_cycles,150
 trsv-1.1,bench_result_cycles,14
 trsv-1.1,bench_solve_cycles,1070
