@@ -331,7 +331,7 @@ The figures come from one run of each target on the build machine. ``make gather
      - 6 s
    * - ``make gather-proof-bad``
      - abc pdr on the bound alone
-     - FAIL as required, on ``a_queue_bound`` with a trace from reset (failing at step 9 here, and at step 8 in r27)
+     - FAIL as required, on ``a_queue_bound`` with a trace from reset (failing at step 9 here and in r29, and at step 8 in r27, since the engine's trace differs between runs)
      - 4 s
    * - ``make gather-bmc``
      - smtbmc yices, 12 cycles from reset

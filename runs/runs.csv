@@ -29,3 +29,4 @@ r25,2026-12-22,metal_eco,21.4,0.0,7.8,0,0,26159,
 r26,2026-12-22,record,21.4,0.0,7.8,0,0,26159,68280
 r27,2026-12-22,release_failed,21.4,0.0,7.8,0,0,26159,68280
 r28,2026-12-22,record,21.4,0.0,7.5,0,0,26159,68280
+r29,2026-12-23,release,21.4,0.0,7.8,0,0,26159,68280
