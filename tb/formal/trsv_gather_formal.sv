@@ -196,7 +196,8 @@ module trsv_gather_formal #(
   logic       feeding;                      // stream or index items of the record at feed_pos still to come
   logic       running;                      // a block issues
   logic [2:0] queued [2];                   // queued items of record 0 and record 1
-  logic [3:0] buffered [2];                 // prefetch slots of record 0 and record 1
+  logic [7:0] held [2];                     // prefetch slots that hold an item of record 0 and record 1
+  logic [3:0] buffered [2];
   logic [7:0] expected [2];
   logic [7:0] behind;
   logic [7:0] head;
@@ -204,6 +205,15 @@ module trsv_gather_formal #(
 
   assign feeding = u_gather.phase == STREAM || u_gather.phase == INDEX;
   assign running = run && !block_waiting;
+
+  function automatic logic [7:0] slot_count(input logic [7:0] slots);
+    logic [7:0] count;
+    count = '0;
+    for (int s = 0; s < 8; s++) begin
+      count = count + 8'(slots[s]);
+    end
+    return count;
+  endfunction
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
@@ -213,12 +223,10 @@ module trsv_gather_formal #(
           queued[r] = queued[r] + 3'd1;
         end
       end
-      buffered[r] = '0;
       for (int s = 0; s < 8; s++) begin
-        if (u_gather.s_valid[s] && u_gather.s_pos[s] == 1'(r)) begin
-          buffered[r] = buffered[r] + 4'd1;
-        end
+        held[r][s] = u_gather.s_valid[s] && u_gather.s_pos[s] == 1'(r);
       end
+      buffered[r] = 4'(slot_count(held[r]));
       expected[r] = 8'(queued[r]) + 8'(buffered[r]);
       if (feeding && u_gather.feed_pos == 1'(r)) begin
         expected[r] = expected[r] + 8'(u_gather.stream_left) + 8'(u_gather.index_left);
@@ -286,24 +294,13 @@ module trsv_gather_formal #(
   // SLOT MOVES
   // The buffer slots written and allocated in this cycle, by record, against the counts that the steps use.
   logic [7:0] written;
-  logic [7:0] held [2];
   logic [7:0] placed [2];
-
-  function automatic logic [7:0] slot_count(input logic [7:0] slots);
-    logic [7:0] count;
-    count = '0;
-    for (int s = 0; s < 8; s++) begin
-      count = count + 8'(slots[s]);
-    end
-    return count;
-  endfunction
 
   assign written = u_gather.write_slot_hot[0] | u_gather.write_slot_hot[1];
 
   always_comb begin
     for (int r = 0; r < 2; r++) begin
       for (int s = 0; s < 8; s++) begin
-        held[r][s] = u_gather.s_valid[s] && u_gather.s_pos[s] == 1'(r);
         placed[r][s] = u_gather.allocate[s] && u_gather.q_pos[u_gather.allocate_candidate[s]] == 1'(r);
       end
     end
