@@ -41,8 +41,8 @@ simulate_netlist = $(call simulate_capped,$(1),-nospecify $(2))
 EQCHECK ?= eqcheck
 EQUIV_NETLIST ?= build/$(LAST_STAGE)/trsv.v
 # The job reads the latest release's RTL from its source copy, and the hints follow that RTL.
-EQUIV_RTL_FILES ?= $(RTL_FILES_1_2)
-EQUIV_HINTS ?= build/synth_1_2/stages
+EQUIV_RTL_FILES ?= $(RTL_FILES_2_0)
+EQUIV_HINTS ?= build/synth_2_0/stages
 EQUIV_BUDGET_S ?= 900
 EQUIV_BAD_BUDGET_S ?= 600
 EQUIV_LIBERTY = $(strip $(call slow_liberty,$(FLOW_VT)))
@@ -57,3 +57,7 @@ check-tools:
 	    command -v $$command > /dev/null || { echo "check-tools: $$command is not on PATH"; exit 1; }; \
 	    echo "check-tools: $$($$command --version 2>&1 | head -n 1)"; \
 	done
+
+# RELEASE 2.0
+# The router's own settings for every stage of release 2.0's layout.
+ROUTER_SETTINGS_2_0 ?= tools/router_2_0.tcl
