@@ -51,7 +51,12 @@ set core_top [expr {double([$core yMax]) / $dbu}]
 source flow/macros.tcl
 
 # PINS
-source flow/pins.tcl
+# A later release of the same slot keeps the pins of the DEF that PIN_DEF names.
+if {[info exists ::env(PIN_DEF)] && $::env(PIN_DEF) ne ""} {
+    source flow/pins_from_def.tcl
+} else {
+    source flow/pins.tcl
+}
 
 # TAPS
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

@@ -19,7 +19,18 @@ detailed_placement
 global_route -end_incremental
 
 # DETAILED ROUTE
+# A route that ends with markers gets up to two more passes, which start from its wires.
 route_detailed $reports/drc.rpt
+for {set pass 0} {$pass < 2} {incr pass} {
+    set handle [open $reports/drc.rpt]
+    set markers [regexp -all {violation type} [read $handle]]
+    close $handle
+    if {$markers == 0} {
+        break
+    }
+    puts "route: $markers markers left, routing again"
+    route_detailed $reports/drc.rpt
+}
 
 # ANTENNAS
 # The ASAP7 technology LEF states no antenna rules, so the check is expected to find nothing.
