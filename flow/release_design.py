@@ -9,9 +9,14 @@ import sys
 
 
 def main():
-    if len(sys.argv) != 2:
-        sys.exit("usage: release_design.py SOURCE_FOLDER")
-    folder = sys.argv[1].rstrip("/")
+    arguments = sys.argv[1:]
+    bench_from = None
+    if len(arguments) == 3 and arguments[1] == "--bench-from":
+        bench_from = arguments[2]
+        arguments = arguments[:1]
+    if len(arguments) != 1:
+        sys.exit("usage: release_design.py SOURCE_FOLDER [--bench-from DESIGN_JSON]")
+    folder = arguments[0].rstrip("/")
     with open(f"{folder}/design.json") as file:
         design = json.load(file)
 
@@ -27,6 +32,11 @@ def main():
     if any("+cases=" in run for run in bench["plusargs"]):
         sys.exit("release_design: a bench run already names its cases")
     bench["plusargs"] = [f"{run} +cases={folder}/tests/cases" for run in bench["plusargs"]]
+
+    # A release that runs an earlier release's testbench takes that release's bench entry whole.
+    if bench_from is not None:
+        with open(bench_from) as file:
+            design["bench"] = json.load(file)["bench"]
     design["model"] = f"{folder}/{design['model']}"
     design["flow"]["sdc"] = moved(design["flow"]["sdc"])
     json.dump(design, sys.stdout, indent=2)
