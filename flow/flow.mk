@@ -14,7 +14,7 @@ ECO_HOLD_MARGIN ?= 12
 SDC_FILE ?= constraints/trsv_func.sdc
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 NETLIST ?= build/synth/trsv.v
-LAST_STAGE ?= eco_1_2
+LAST_STAGE ?= hold_2_0
 
 export PLATFORM_DIR FLOW_VT MACROS SDC_FILE RTL_FILES CORE_UTILIZATION CORE_ROWS PLACE_DENSITY NETLIST
 export SIGNAL_LAYERS CLOCK_LAYERS CTS_OPTIONS SETUP_MARGIN ECO_SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_HOLD_OPTIONS
@@ -165,7 +165,7 @@ ECO_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/le
 build/eco_1_1/inputs.sum: build/synth/trsv.v build/synth_1_1/trsv.v build/eco/trsv.odb FORCE
 	$(call input_sum,build/synth/trsv.v build/synth_1_1/trsv.v build/eco/trsv.odb build/eco/trsv.v build/eco/trsv.spef \
 	    build/stitch/scan_chains.txt $(SDC_FILE) flow/netlist.py flow/eco_patch.py flow/load.tcl flow/routed.tcl \
-	    flow/functional_eco.tcl,$(FLOW_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_SETUP_MARGIN))
+	    flow/functional_eco.tcl flow/spares.tcl,$(FLOW_VT) $(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(ECO_SETUP_MARGIN))
 
 build/eco_1_1/patch.txt: build/eco_1_1/inputs.sum
 	python3 flow/eco_patch.py --old build/synth/trsv.v --new build/synth_1_1/trsv.v --routed build/eco/trsv.v \
@@ -208,16 +208,19 @@ $(eval $(call eco_repair_stage,hold_1_1,setup_1_1,hold))
 check-release-1.1: build/hold_1_1/trsv.odb
 	sha256sum --check release/1.1/layout.sha256
 
-# The scan chains of the last stage.
-# Release 1.2 rewires spare cells alone, so its chains are those of release 1.1.
-SCAN_CHAINS_BUILT = $(if $(filter %_1_1 %_1_2,$(LAST_STAGE)),build/eco_1_1/scan_chains.txt,build/stitch/scan_chains.txt)
+# The scan chains of a stage. Release 1.2 rewires spare cells alone, so its chains are those of release 1.1,
+# and release 2.0 is stitched anew.
+scan_chains_of = $(if $(filter %_2_0,$(1)),build/stitch_2_0/scan_chains.txt,$(if $(filter %_1_1 %_1_2,$(1)),build/eco_1_1/scan_chains.txt,build/stitch/scan_chains.txt))
+SCAN_CHAINS_BUILT = $(call scan_chains_of,$(LAST_STAGE))
 
 # HAND-OFF VIEWS
 # LEF abstract, Liberty at SS and FF, constraints of both modes, scan chains, netlist, parasitics and GDS. The
-# sessions write into build/views/session, and the released views are made from what they wrote. Release 1.1's
-# views are built the same way from its own layout, into build/views_1_1, and kept in release/1.1/views.
+# sessions write into build/views/session, and the released views are made from what they wrote. The views of
+# releases 1.1 and 1.2 are built the same way from their own layouts, into build/views_1_1 and build/views_1_2,
+# and kept in release/1.1/views and release/1.2/views.
 VIEW_DIR ?= build/views
 VIEW_STAGE ?= $(LAST_STAGE)
+VIEW_CONSTRAINTS = $(if $(filter %_2_0,$(VIEW_STAGE)),build/source_2_0/constraints,constraints)
 RELEASED_VIEWS = trsv.lef trsv_slow.lib trsv_fast.lib trsv_func.sdc trsv_shift.sdc scan_chains.txt
 VIEWS = $(addprefix $(VIEW_DIR)/,$(RELEASED_VIEWS)) $(VIEW_DIR)/trsv.v $(VIEW_DIR)/trsv.spef $(VIEW_DIR)/trsv.gds
 VIEW_SESSION = $(VIEW_DIR)/session
@@ -225,10 +228,10 @@ VIEW_SESSION = $(VIEW_DIR)/session
 views: $(VIEWS)
 
 $(VIEW_DIR)/inputs.sum: build/$(VIEW_STAGE)/trsv.odb FORCE
-	$(call input_sum,build/$(VIEW_STAGE)/trsv.odb build/$(VIEW_STAGE)/trsv.spef $(SCAN_CHAINS_BUILT) \
-	    constraints/trsv_func.sdc constraints/trsv_shift.sdc flow/load.tcl flow/views.tcl flow/flow.mk,$(FLOW_VT) $(MACROS))
+	$(call input_sum,build/$(VIEW_STAGE)/trsv.odb build/$(VIEW_STAGE)/trsv.spef $(call scan_chains_of,$(VIEW_STAGE)) \
+	    $(VIEW_CONSTRAINTS)/trsv_func.sdc $(VIEW_CONSTRAINTS)/trsv_shift.sdc flow/load.tcl flow/views.tcl,$(FLOW_VT) $(MACROS))
 
-$(VIEW_SESSION)/%_constraints.sdc: constraints/trsv_%.sdc $(VIEW_DIR)/inputs.sum
+$(VIEW_SESSION)/%_constraints.sdc: $(VIEW_CONSTRAINTS)/trsv_%.sdc $(VIEW_DIR)/inputs.sum
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
@@ -262,7 +265,7 @@ $(VIEW_DIR)/trsv_slow.lib $(VIEW_DIR)/trsv_fast.lib: $(VIEW_DIR)/%: $(VIEW_SESSI
 	{ echo '/* $(view_note) */'; grep -v 'generated-by:' $<; } > $@
 
 $(VIEW_DIR)/scan_chains.txt: $(VIEW_DIR)/inputs.sum
-	{ echo '# $(view_note)'; cat $(SCAN_CHAINS_BUILT); } > $@
+	{ echo '# $(view_note)'; cat $(call scan_chains_of,$(VIEW_STAGE)); } > $@
 
 $(VIEW_DIR)/trsv.v $(VIEW_DIR)/trsv.spef: $(VIEW_DIR)/%: $(VIEW_DIR)/inputs.sum
 	cp build/$(VIEW_STAGE)/$* $@
@@ -273,10 +276,13 @@ release-views: $(addprefix $(VIEW_DIR)/,$(RELEASED_VIEWS))
 	@mkdir -p views
 	cp $^ views/
 
-.PHONY: views-1-1
+.PHONY: views-1-1 views-1-2
 
 views-1-1:
 	$(MAKE) $(addprefix build/views_1_1/,$(RELEASED_VIEWS)) VIEW_STAGE=hold_1_1 VIEW_DIR=build/views_1_1
+
+views-1-2:
+	$(MAKE) $(addprefix build/views_1_2/,$(RELEASED_VIEWS)) VIEW_STAGE=eco_1_2 VIEW_DIR=build/views_1_2
 
 # The layer map and cell LEFs come from the platform; the macros have no GDS and stay empty.
 # $(1) is the stage whose DEF is streamed, $(2) the GDS file.
@@ -315,8 +321,8 @@ build/release_1_2/trsv.gds: build/eco_1_2/trsv.odb
 # The layout, and the map of the spare cells and the ECO's own cells.
 picture: build/views/trsv.png build/views/spare_map.png
 
-# Spare cells in the first highlight colour, the patch in the second.
-SPARE_MAP_HIGHLIGHT = 0 spare_* 1 eco_* 1 u_csr.deadline* 1 u_csr.overrun*
+# Spare cells in the first highlight colour.
+SPARE_MAP_HIGHLIGHT = 0 spare_*
 
 build/views/spare_map.png: build/views/inputs.sum flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=build/$(LAST_STAGE)/trsv.def PICTURE_LAYERS= \
@@ -328,8 +334,11 @@ build/views/trsv.png: build/views/inputs.sum
 	    openroad -no_splash -exit flow/picture.tcl > build/views/picture_log.txt 2>&1
 
 # FLOORPLAN AND SCAN CHECK
-check-floorplan: build/place/trsv.odb
-	CHECK_DEF=build/place/trsv.def SCAN_CHAINS=build/stitch/scan_chains.txt \
+# The latest release's placement, release 2.0's.
+PLACE_CHECKED ?= place_2_0
+
+check-floorplan: build/$(PLACE_CHECKED)/trsv.odb
+	CHECK_DEF=build/$(PLACE_CHECKED)/trsv.def SCAN_CHAINS=$(call scan_chains_of,$(PLACE_CHECKED)) \
 	    openroad -no_splash -exit flow/check_floorplan.tcl
 
 check-final: build/$(LAST_STAGE)/trsv.odb
@@ -345,16 +354,18 @@ check-floorplan-bad:
 	@echo "check-floorplan-bad: the check failed on a macro turned R90, as it must"
 
 # ROUTE CHECK
-# Router DRC and the slack tables of the last routed stage. A figure that misses fails unless signoff/pending
-# lists its key.
-ROUTE_CHECK_DRC = --drc build/route/drc.rpt $(if $(filter eco %_1_1 %_1_2,$(LAST_STAGE)),--drc build/eco/drc.rpt) \
+# Router DRC and the slack tables of the last routed stage. A figure that misses fails unless the pending
+# list, tb/pending, lists its key.
+ROUTE_CHECK_DRC_1 = --drc build/route/drc.rpt $(if $(filter eco %_1_1 %_1_2,$(LAST_STAGE)),--drc build/eco/drc.rpt) \
     $(if $(filter %_1_1 %_1_2,$(LAST_STAGE)),--drc build/eco_1_1/drc.rpt --drc build/setup_1_1/drc.rpt --drc build/hold_1_1/drc.rpt) \
     $(if $(filter %_1_2,$(LAST_STAGE)),--drc build/eco_1_2/drc.rpt)
+ROUTE_CHECK_DRC_2_0 = $(foreach stage,route spares setup hold,--drc build/$(stage)_2_0/drc.rpt)
+ROUTE_CHECK_DRC = $(if $(filter %_2_0,$(LAST_STAGE)),$(ROUTE_CHECK_DRC_2_0),$(ROUTE_CHECK_DRC_1))
 
 .PHONY: check-route check-route-bad
 
 check-route: build/$(LAST_STAGE)/trsv.odb
-	python3 flow/check_route.py $(ROUTE_CHECK_DRC) --summary build/$(LAST_STAGE)/summary.txt --pending signoff/pending
+	python3 flow/check_route.py $(ROUTE_CHECK_DRC) --summary build/$(LAST_STAGE)/summary.txt --pending tb/pending
 
 # A short left by the router and a negative setup slack must each fail the check, and pass once listed.
 check-route-bad:
