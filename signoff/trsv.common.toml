@@ -1,12 +1,3 @@
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/trsv_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/trsv_shift.sdc"]
-
 # MACROS
 [[macro]]
 name = "fakeram_256x128"

@@ -10,6 +10,16 @@ synth = "build/synth/trsv.v"
 def = "build/eco/trsv.def"
 gds = "build/release_1_0/trsv.gds"
 
+# MODES
+# The 833 ps constraints of the 1.x releases.
+[[mode]]
+name = "func"
+sdc = ["constraints/trsv_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trsv_shift.sdc"]
+
 # POWER
 [power]
 workload = "test=workload"

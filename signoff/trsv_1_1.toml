@@ -11,6 +11,16 @@ synth = "build/synth_1_1/trsv.v"
 def = "build/hold_1_1/trsv.def"
 gds = "build/release_1_1/trsv.gds"
 
+# MODES
+# The 833 ps constraints of the 1.x releases.
+[[mode]]
+name = "func"
+sdc = ["constraints/trsv_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trsv_shift.sdc"]
+
 [frozen]
 start = "build/eco/trsv.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]

@@ -12,6 +12,16 @@ synth = "build/synth_1_2/trsv.v"
 def = "build/eco_1_2/trsv.def"
 gds = "build/release_1_2/trsv.gds"
 
+# MODES
+# The 833 ps constraints of the 1.x releases.
+[[mode]]
+name = "func"
+sdc = ["constraints/trsv_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/trsv_shift.sdc"]
+
 [frozen]
 start = "build/hold_1_1/trsv.def"
 keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
@@ -22,30 +32,30 @@ reason = "a metal-only fix: release 1.1's masks below the first metal stay, so e
 workload = "test=workload,cases=cases"
 
 # RELEASED VIEWS
-# What the chip's top level reads, committed in views/ by make release-views.
+# Release 1.2's views as the top level read them, rebuilt by make views-1-2.
 [[rebuilt]]
-committed = "views/trsv.lef"
-built = "build/views/trsv.lef"
+committed = "release/1.2/views/trsv.lef"
+built = "build/views_1_2/trsv.lef"
 
 [[rebuilt]]
-committed = "views/trsv_slow.lib"
-built = "build/views/trsv_slow.lib"
+committed = "release/1.2/views/trsv_slow.lib"
+built = "build/views_1_2/trsv_slow.lib"
 
 [[rebuilt]]
-committed = "views/trsv_fast.lib"
-built = "build/views/trsv_fast.lib"
+committed = "release/1.2/views/trsv_fast.lib"
+built = "build/views_1_2/trsv_fast.lib"
 
 [[rebuilt]]
-committed = "views/trsv_func.sdc"
-built = "build/views/trsv_func.sdc"
+committed = "release/1.2/views/trsv_func.sdc"
+built = "build/views_1_2/trsv_func.sdc"
 
 [[rebuilt]]
-committed = "views/trsv_shift.sdc"
-built = "build/views/trsv_shift.sdc"
+committed = "release/1.2/views/trsv_shift.sdc"
+built = "build/views_1_2/trsv_shift.sdc"
 
 [[rebuilt]]
-committed = "views/scan_chains.txt"
-built = "build/views/scan_chains.txt"
+committed = "release/1.2/views/scan_chains.txt"
+built = "build/views_1_2/scan_chains.txt"
 
 # STRUCTURE
 [[allow]]
