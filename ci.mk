@@ -7,10 +7,10 @@ CI_EARLIER_JOBS ?= 3
 
 # RELEASES
 # One sign-off configuration for each release, the latest last.
-SIGNOFF_CONFIGS ?= trsv trsv_1_1 trsv_1_2
+SIGNOFF_CONFIGS ?= trsv trsv_1_1 trsv_1_2 trsv_2_0
 SIGNOFF_LATEST = $(lastword $(SIGNOFF_CONFIGS))
 SIGNOFF_EARLIER = $(filter-out $(SIGNOFF_LATEST),$(SIGNOFF_CONFIGS))
-RELEASE_SOURCES = build/source_1_1.json build/source_1_2.json
+RELEASE_SOURCES = build/source_1_1.json build/source_1_2.json build/source_2_0.json
 # Unrouted nets, illegal macros and unconnected supplies on the routed layout, and the committed views
 # against the ones just built
 CI_LAYOUT_CHECKS ?= routing,macros,grid,rebuilt
@@ -25,7 +25,7 @@ ci-function-$(SIGNOFF_LATEST): $(RELEASE_SOURCES)
 $(addprefix ci-function-,$(SIGNOFF_EARLIER)): ci-function-%: $(RELEASE_SOURCES)
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_EARLIER_CHECKS) -j $(CI_EARLIER_JOBS) --out build/signoff/ci_$*
 
-ci-unit: model-test fp-test periphery-test bench release-tests
+ci-unit: model-test fp-test periphery-test bench release-tests clear-reset-test
 
 # The layout checks read the latest release, whose layout the flow's last stage is.
 CI_LAYOUT_CONFIG ?= $(SIGNOFF_LATEST)
@@ -33,9 +33,9 @@ CI_LAYOUT_CONFIG ?= $(SIGNOFF_LATEST)
 ci-layout:
 	$(SIGNOFF) run signoff/$(CI_LAYOUT_CONFIG).toml --only $(CI_LAYOUT_CHECKS) -j $(CI_JOBS) --out build/signoff/ci_layout
 
-# Every release shares release 1.0's placement, which the early check reads.
+# The latest release's placement, release 2.0's.
 ci-early:
-	$(SIGNOFF) run signoff/trsv.toml --early build/place/trsv.def -j $(CI_JOBS) --out build/signoff/ci_early
+	$(SIGNOFF) run signoff/$(SIGNOFF_LATEST).toml --early build/$(PLACE_CHECKED)/trsv.def -j $(CI_JOBS) --out build/signoff/ci_early
 
 # Each step runs as its own make call and stops the run when it fails. Wall times go to build/ci/times.txt.
 define ci_step
@@ -59,7 +59,8 @@ ci:
 	# layout checks run three at a time, because the layout checks' routing check takes longest and uses
 	# few cores.
 	$(call ci_step,flow-and-unit,$(MAKE) -j 2 views ci-unit)
-	$(call ci_step,flow-checks,$(MAKE) check-release-1.0 check-release-1.1 check-floorplan check-final check-route)
+	$(call ci_step,flow-checks,$(MAKE) check-release-1.0 check-release-1.1 check-floorplan check-final check-route \
+	    check-bench-2-0 check-bench-2-0-bad fp-equivalence fp-equivalence-bad sequencer-proof sequencer-proof-bad)
 	$(call ci_step,layout-netlist-early,$(MAKE) -j 3 ci-layout ci-early equivalence scan-sim xprop-sim)
 	@echo "ci: passed"
 
@@ -78,11 +79,12 @@ SIGNOFF_JOBS ?= 3
 .PHONY: signoff signoff-record own-checks layouts
 
 layouts:
-	$(MAKE) views views-1-1 picture release-gds
+	$(MAKE) views views-1-1 views-1-2 picture release-gds
 
 own-checks:
 	$(MAKE) check-release-1.0 check-release-1.1 eco-1-2 eco-1-2-bad check-floorplan check-final check-route bench \
-	    release-tests scan-sim xprop-sim equivalence gather-proof gather-proof-bad
+	    release-tests scan-sim xprop-sim equivalence gather-proof gather-proof-bad sequencer-proof sequencer-proof-bad \
+	    check-bench-2-0 check-bench-2-0-bad clear-reset-test clear-reset-test-bad fp-equivalence fp-equivalence-bad
 
 # $(1) is the configuration, $(2) the bar. Each run writes its own log, whose verdict is shown.
 define signoff_release
