@@ -55,11 +55,17 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # CONSTRAINTS
 # The flow leaves scan_en free, so that the shift paths along the chains are timed and get hold repair.
 # Its own paths are cut here, because sign-off holds it constant in each mode.
-# ROUTER_SETTINGS, where given, names a file of the router's own settings for the stage.
+# ROUTER_SETTINGS, where given, names a file of the router's own settings for the stage. With
+# FREE_TEST_MODE set, test_mode is left free as well, so that the reset pins' paths through the test
+# muxes, which shift mode bounds by one compute period, are timed and repaired too.
 proc read_constraints {} {
     read_sdc $::env(SDC_FILE)
     unset_case_analysis [get_ports scan_en]
     set_false_path -from [get_ports scan_en]
+    if {[info exists ::env(FREE_TEST_MODE)] && $::env(FREE_TEST_MODE)} {
+        unset_case_analysis [get_ports test_mode]
+        set_false_path -from [get_ports test_mode]
+    }
     if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
         source $::env(ROUTER_SETTINGS)
     }
