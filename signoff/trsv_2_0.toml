@@ -81,7 +81,8 @@ max = 8
 
 
 # FAULTS
-# Faults in what release 2.0 changed, each caught by a bench run.
+# Faults in what release 2.0 changed: the port logic, the counters, the adder and the multiplier, each
+# caught by a bench run.
 [[fault]]
 patch = "eco/2.0/faults/counters_never_clear.patch"
 fails = "bench"
@@ -92,4 +93,24 @@ fails = "bench"
 
 [[fault]]
 patch = "eco/2.0/faults/in_flight_select_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/2.0/faults/bxo_word_select_swapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/2.0/faults/bxi_valid_without_ready.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/2.0/faults/add_equal_exponents_unswapped.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/2.0/faults/add_sticky_off_by_one.patch"
+fails = "bench"
+
+[[fault]]
+patch = "eco/2.0/faults/mul_carry_dropped.patch"
 fails = "bench"

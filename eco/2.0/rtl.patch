@@ -344,7 +344,7 @@ index f64583b..9becc2d 100644
    end
  
 diff --git a/rtl/trsv_vector_io.sv b/rtl/trsv_vector_io.sv
-index 08a8756..bff8c1c 100644
+index 08a8756..6905789 100644
 --- a/rtl/trsv_vector_io.sv
 +++ b/rtl/trsv_vector_io.sv
 @@ -89,31 +89,35 @@ module trsv_vector_io (
@@ -417,3 +417,37 @@ index 08a8756..bff8c1c 100644
      end
    end
  
+@@ -356,6 +366,10 @@ module trsv_vector_io (
+   logic         bxo_free;
+   logic         bxo_handoff;
+   logic [41:0]  bxo_word;
++  logic         bxo_load;                   // a word waits for the pin register
++  logic [41:0]  bxo_next;
++  logic [41:0]  bxo_word_if_ready;
++  logic [41:0]  bxo_word_if_held;
+ 
+   assign port_ready = (phase == OUT_SOLUTION) ? ~sol_spare_valid : ~bxo_spare_valid;
+   assign sol_handoff = handoff & (phase == OUT_SOLUTION);
+@@ -390,14 +404,19 @@ module trsv_vector_io (
+     if (sol_handoff) begin
+       sol_spare <= offer;
+     end
+-    if (bxo_free && (bxo_spare_valid || bxo_handoff)) begin
+-      bxo_word <= bxo_spare_valid ? bxo_spare : offer[41:0];
+-    end
++    bxo_word <= bxo_ready ? bxo_word_if_ready : bxo_word_if_held;
+     if (bxo_handoff) begin
+       bxo_spare <= offer[41:0];
+     end
+   end
+ 
++  // Both next pin words are formed ahead of bxo_ready, which only selects between them, so that the
++  // exchange's 229 ps inside the block hold the pin's buffers and one mux.
++  assign bxo_load = bxo_spare_valid | bxo_handoff;
++  assign bxo_next = bxo_spare_valid ? bxo_spare : offer[41:0];
++  assign bxo_word_if_ready = bxo_load ? bxo_next : bxo_word;
++  assign bxo_word_if_held = (~bxo_valid & bxo_load) ? bxo_next : bxo_word;
++
+   assign bxo_data = {22'd0, bxo_word};
+ 
+   // BANKS
