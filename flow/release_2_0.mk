@@ -97,19 +97,26 @@ endef
 build/spares$(SUFFIX_2_0)/trsv.v build/spares$(SUFFIX_2_0)/trsv.spef build/spares$(SUFFIX_2_0)/trsv.def: build/spares$(SUFFIX_2_0)/trsv.odb
 $(eval $(call eco_round_2_0,setup,spares,setup))
 
-# SLVT SHARE
-# SLVT cells with slack to spare go back to LVT until the share is down to SLVT_SHARE_2_0 percent.
+# THRESHOLD VOLTAGES
+# SLVT cells with slack to spare go back to LVT until the share is down to SLVT_SHARE_2_0 percent. On input
+# port paths with less than SETUP_KEEP_2_0 ps of setup slack, hold buffers go from RVT to LVT while the
+# endpoint keeps HOLD_KEEP_2_0 ps of hold slack. Sign-off read the exchange-in pins 0.2 to 0.3 ps below the
+# flow's timer (r31), so the round keeps a few ps in hand.
 SLVT_SHARE_2_0 ?= 32
 SLVT_SWAP_SLACK_2_0 ?= 30
+SETUP_KEEP_2_0 ?= 4
+HOLD_KEEP_2_0 ?= 4
 
 build/thresholds$(SUFFIX_2_0)/inputs.sum: build/setup$(SUFFIX_2_0)/trsv.odb FORCE
 	$(call input_sum,build/setup$(SUFFIX_2_0)/trsv.odb build/setup$(SUFFIX_2_0)/trsv.spef $(SDC_2_0) $(ROUTER_SETTINGS_2_0) \
-	    flow/load.tcl flow/routed.tcl flow/thresholds.tcl,$(FLOW_VT) $(SLVT_SHARE_2_0) $(SLVT_SWAP_SLACK_2_0))
+	    flow/load.tcl flow/routed.tcl flow/thresholds.tcl,$(FLOW_VT) $(SLVT_SHARE_2_0) $(SLVT_SWAP_SLACK_2_0) \
+	    $(SETUP_KEEP_2_0) $(HOLD_KEEP_2_0))
 
 build/thresholds$(SUFFIX_2_0)/trsv.odb: build/thresholds$(SUFFIX_2_0)/inputs.sum
 	@echo "2.0 thresholds: running"
-	@STAGE_DIR=build/thresholds$(SUFFIX_2_0) STAGE_IN=build/setup$(SUFFIX_2_0)/trsv.odb SLVT_SHARE=$(SLVT_SHARE_2_0) \
-	    SLVT_SWAP_SLACK=$(SLVT_SWAP_SLACK_2_0) $(SETTINGS_2_0) $(PNR) flow/thresholds.tcl \
+	@STAGE_DIR=build/thresholds$(SUFFIX_2_0) STAGE_IN=build/setup$(SUFFIX_2_0)/trsv.odb CORNERS="slow fast" \
+	    SLVT_SHARE=$(SLVT_SHARE_2_0) SLVT_SWAP_SLACK=$(SLVT_SWAP_SLACK_2_0) SETUP_KEEP=$(SETUP_KEEP_2_0) \
+	    HOLD_KEEP=$(HOLD_KEEP_2_0) $(SETTINGS_2_0) $(PNR) flow/thresholds.tcl \
 	    > build/thresholds$(SUFFIX_2_0)/log.txt 2>&1 \
 	    || { tail -n 30 build/thresholds$(SUFFIX_2_0)/log.txt; echo "2.0 thresholds: failed, see build/thresholds$(SUFFIX_2_0)/log.txt"; exit 1; }
 	@grep '^thresholds: ' build/thresholds$(SUFFIX_2_0)/log.txt | tail -n 1

@@ -6,7 +6,9 @@ read_constraints
 set out $::env(STAGE_DIR)
 set block [ord::get_db_block]
 set db [ord::get_db]
-read_spef [file rootname $::env(STAGE_IN)].spef
+foreach corner $corners {
+    read_spef -corner $corner [file rootname $::env(STAGE_IN)].spef
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # SLVT SHARE
@@ -44,11 +46,11 @@ proc cell_slack {inst} {
 }
 
 proc worst_slack {} {
-    return [tcl::mathfunc::min {*}[lmap path [find_timing_paths -path_delay max] {get_property $path slack}]]
+    return [tcl::mathfunc::min {*}[lmap path [find_timing_paths -corner slow -path_delay max] {get_property $path slack}]]
 }
 
 proc failing_ends {} {
-    return [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+    return [llength [find_timing_paths -corner slow -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
 }
 
 proc swap {insts suffix} {
@@ -97,6 +99,41 @@ while {$slvt > $target * $total && $batch >= 25} {
         [llength $chosen] [expr {100.0 * $slvt / $total}] [worst_slack]]
 }
 
+# HOLD BUFFERS ON PORT PATHS
+# An input port's path carries the hold buffers that the fast corner needs against its 0 ps minimum delay,
+# and at the slow corner they take the time that the port budget leaves. Where such a path keeps less than
+# SETUP_KEEP of setup slack, its RVT hold buffers go to LVT one at a time, and a swap stays only if the
+# endpoint keeps HOLD_KEEP of hold slack at the fast corner.
+set setup_keep $::env(SETUP_KEEP)
+set hold_keep $::env(HOLD_KEEP)
+set faster 0
+foreach path [find_timing_paths -corner slow -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_keep] {
+    if {[get_property [get_property $path startpoint] is_port] != 1} {
+        continue
+    }
+    set endpoint [get_property $path endpoint]
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || ![string match hold* [$inst getName]] || ![string match *_R [[$inst getMaster] getName]]
+                || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        swap [list $inst] L
+        set hold [get_property [lindex [find_timing_paths -corner fast -path_delay min -to $endpoint] 0] slack]
+        if {$hold < $hold_keep} {
+            swap [list $inst] R
+            continue
+        }
+        incr faster
+        set setup [get_property [lindex [find_timing_paths -corner slow -path_delay max -to $endpoint] 0] slack]
+        if {$setup >= $setup_keep} {
+            break
+        }
+    }
+}
+puts [format "thresholds: %d hold buffers on port paths to LVT, worst setup slack %.1f ps" $faster [worst_slack]]
+
 # VIEWS AND REPORTS
 # The wires are as they were, so the extraction of the stage before stays valid.
 save_stage
@@ -104,6 +141,6 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/trsv.v
 file copy -force [file rootname $::env(STAGE_IN)].spef $out/trsv.spef
 report_thresholds $out/thresholds.txt
 set summary [open $out/summary.txt w]
-puts $summary [format "thresholds: %d cells from SLVT to LVT, %.1f%% SLVT left, worst setup slack %.1f ps, %d failing ends" \
-    $swapped [expr {100.0 * $slvt / $total}] [worst_slack] [failing_ends]]
+puts $summary [format "thresholds: %d cells from SLVT to LVT, %d hold buffers from RVT to LVT, %.1f%% SLVT left, worst setup slack %.1f ps, %d failing ends" \
+    $swapped $faster [expr {100.0 * $slvt / $total}] [worst_slack] [failing_ends]]
 close $summary
