@@ -1,7 +1,7 @@
 Design review
 =============
 
-Rows R1 to R10 come from the plan's design review, which worked concrete cases through the plan before design work. Rows S1 to S4 come from a second reading of the plan against the requirements, rows S5 to S7 from the protocol models (Model checking, Findings), and row D1 from the deadline monitor, which was added after the plan. Each row gives the failing case, the fix in the specification, and the test or run that covers it.
+Rows R1 to R10 come from the plan's design review, which worked concrete cases through the plan before design work. Rows S1 to S4 come from a second reading of the plan against the requirements, rows S5 to S7 from the protocol models (Model checking, Findings), row D1 from the deadline monitor, which was added after the plan, and rows G1 to G7 from the review of release 2.0's plan, the 1.3 GHz grade, before it was filed. Each row gives the failing case, the fix in the specification, and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,38 @@ Rows R1 to R10 come from the plan's design review, which worked concrete cases t
      - moderate
      - The specification's Deadline monitor section counts the budget as SOLVE_CYCLES does, so a solve of L cycles overruns exactly when a nonzero DEADLINE is below L. OVERRUN is set once a solve and cleared at the next start, a write applies from the next cycle and a write of 0 leaves OVERRUN, an error keeps both, and ``rst_n`` alone clears them.
      - Testbench run test=deadline, whose steps and expected values the model writes (``tests/cases/deadline.hex``), and test=ports for the register bits. The unit test ``trsv_deadline_tb`` for the count at 0xFFFF. The ten patches of ``tests/faults``.
+   * - G1
+     - The draft set the exchange budget at 65% of the new period (500 ps), while the chip's routes to the coordinator stay, so the unchanged top would have to fit the same route in 40 ps less.
+     - serious
+     - The exchange budget stays 540 ps in and out, which leaves 229 ps inside the block. The exchange-in valid pin is registered raw for it (Specification, Release 2.0).
+     - The grade's limits (``bxi_*``, ``bxo_*``) and sign-off's slack and constrained checks on release 2.0.
+   * - G2
+     - The draft said the result loop has two cycles to spare (13 of 15). Sign-off's bench counts 14, so two added stages give 16 and fail the bound, and a longer loop also adds stalls because the workload's operands are produced 14 beats ahead.
+     - serious
+     - At most one stage may be added to the loop. Release 2.0 adds none, so the loop stays 13 cycles by the specification's count and 14 by the bench's.
+     - The ``bench_max_result_cycles`` goal of trsv-2.0, and the Release 2.0 pipeline table of the specification.
+   * - G3
+     - The lock compares the checkout only, while release 2.0's sign-off reads the bench from a source copy, so a 2.0 patch could edit the copy's testbench, cases or runs and still pass the lock.
+     - serious
+     - Release 2.0's bench entry is taken from release 1.2's source copy, and every file that it names is held to a copy made from the locked files alone.
+     - ``make check-bench-2-0``, and ``make check-bench-2-0-bad``, which fails on a copy that allows a 16-cycle result loop.
+   * - G4
+     - A netlist resynthesized with restructured arithmetic and copied registers could leave the floorplan check's band at 62%, and the draft did not say whether 62% still holds.
+     - serious
+     - 62% stands, with about 9,660 um2 of cells allowed for. Release 2.0's netlist holds 8,831 um2 with scan flops, so it starts at 61.9%.
+     - The floorplan check on release 2.0's placement (``make check-floorplan``).
+   * - G5
+     - A locked pending row ``*`` lets any item be listed while work lands, the bench's among them.
+     - moderate
+     - Kept, so that work can land while the grade closes. A release needs SIGNOFF PASS with the release bars, so no row survives to it.
+     - ``signoff run --release`` on trsv-2.0 in the release run.
+   * - G6
+     - The draft goal ``solve_ns`` multiplied the cycles by a fixed 0.769, so a block left at a longer period would report a solve time that it does not have.
+     - moderate
+     - The goal takes the period that closes, ``bench_solve_cycles * (period_ns - min(0, setup_slack_ns))``.
+     - The locked ``solve_ns`` goal of trsv-2.0.
+   * - G7
+     - Smaller items: sign-off refuses two pending lists while the route check read ``signoff/pending``. The pin script places pins from the macros' places, which the frozen pin check would fail. The common configuration named the 833 ps constraints. The shift mode's reset bound keeps little at 769 ps. Hazard cases timed to a writeback at c+12 would miss a moved window. A mutant in new logic cannot get a new run in the locked bench.
+     - minor
+     - The route check reads ``tb/pending``. The floorplan copies the pins from release 1.2's routed DEF. Each configuration names its own constraints. The flow leaves ``test_mode`` free for release 2.0, so the reset paths through the test muxes are repaired. No stage moves, so the hazard cases keep their window. A surviving mutant of release 2.0's logic gets a test of the project's own where one can be written.
+     - Sign-off's frozen check and the shift mode's slack on trsv-2.0, ``make check-route``, and the own checks in ``make signoff``.

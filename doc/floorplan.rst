@@ -357,6 +357,31 @@ groups are untouched. What stays free:
 The used cells keep their place, master and dont_touch. Their inputs left the group's tie net for the
 logic, and the group's tie cell still holds the inputs of the cells that remain.
 
+Release 2.0
+-----------
+
+Release 2.0 is built anew in release 1.2's die, so the outline, rows and macro places are those derived
+above. Its netlist at 769 ps holds 8,831 um2 of cells with every flop at its scan twin's size, against
+8,840 um2 for release 1.0, because synthesis for the shorter period took faster cells in place of larger
+ones. With the macros' 15,871 um2 in the core of 604 rows of 4,530 sites (39,893 um2), the starting
+utilization is 61.9%, within the floorplan check's two points of 62%. The design review had allowed for
+9,660 um2.
+
+The pins are not placed again. The floorplan stage copies each of the 641 signal pins from release 1.2's
+routed DEF with its layer, shape and place, and fails on a port that the DEF does not place. Sign-off's
+frozen check holds the ports, pins, pin order and outline to that DEF.
+
+The macros keep release 1.2's places. The timing reports of release 2.0 (r30, r31) put the last misses on
+the exchange pins and in the arithmetic, not on the memories' read and write paths, and moving a macro
+would move the channels that the pin edges face. The clock tree, the power grid and the scan chains are
+built as for release 1.0. Spare cells are spread on the routed layout as in release 1.1, one group at
+the centre of each unit (``flow/spares.tcl``).
+
+After routing, repair and the ECO rounds the cells fill 66% of the core. Repair took the SLVT share past
+the 35% that the requirements allow, so a round after the setup ECO returns SLVT cells with at least 30 ps
+of setup slack to LVT of the same footprint, in batches that must keep the worst slack and the count of
+failing ends, until 32% are left. The footprint and pins stay, so no wire changes.
+
 Checks
 ------
 

@@ -340,7 +340,26 @@ The figures come from one run of each target on the build machine. ``make gather
 
 The cover shows that the assumptions leave a queue of five and the full-buffer cases reachable, so the proof is not met for want of traces. ``make gather-proof-bad`` changes one line of the copy, so that a stream word is decoded onto three queued items, and checks that the copy differs from the RTL in the five assertion lines and that line alone. The bad copy is checked on the bound alone, because an assumed lemma could hide its failure. In its trace three queued items share one bank, one of them starts its read, and a decoded word and an index item arrive in the same cycle, which gives six.
 
+Sequencer rules over the RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make sequencer-proof`` proves over the RTL that the gather's inputs keep every rule that the gather proof assumes, but the first one. The wrapper ``tb/formal/trsv_sequencer_formal.sv`` joins ``trsv_csr``, ``trsv_sequencer`` and ``trsv_gather`` port for port as ``trsv.sv`` does, and a make step stops if the three port lists in ``trsv.sv`` differ from the wrapper's. Only the reset is constrained, low in the first two cycles, which the Clocks, resets and modes rule of the specification allows many times over. The memories' contents, the register file's and accumulator's signals, the register port and the other resets stay free.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rules of the gather proof
+     - Proved by
+   * - ``m_start_idle``, ``m_run_after_start``, ``m_run_after_reset``, ``m_run_rises``, ``m_wait_after_start``, ``m_run_after_pop``, ``m_wait_until_pop``, ``m_wait_in_solve``, ``m_pop_complete``, ``m_item_in_block``, ``m_item_ready``
+     - abc pdr (task ``rules``, 3 s)
+   * - ``m_item_count``, ``m_pop_good``
+     - k-induction at depth 1 with yices, with two lemmas proved in the same task (``items``, 1 s)
+   * - ``m_first_reset``
+     - not proved: it states the reset pin's first cycle, which no RTL can show
+
+A cover reaches the second index item of a block, a block started from waiting and from a last beat, and a second solve. ``make sequencer-proof-bad`` runs two bad copies of the sequencer: one starts a block before its refill is written and fails on ``a_pop_complete``, and one hands over items beyond the record's count and fails on ``a_item_count``.
+
 Not covered
 ~~~~~~~~~~~
 
-The proof covers the gather alone, under the assumptions above. It does not show that the sequencer keeps to them. The testbench asserts the bound in every run, with the real sequencer. Sign-off's mutant run was not repeated, so mutant 23 still counts as a survivor there, although the proof shows that slot 5 never holds a queued item.
+The gather proof's own assertions on slot marks and pending broadcasts (``a_slot_mark_ready``, ``a_slot_broadcast_pending``) and the sequencer's ``a_mark_unlisted`` need the register file and the accumulator and are not part of the sequencer proof. The register block's crossing assertions are not checked there either. The sequencer, gather and top level are the same in every release, and the register block's changes in releases 1.1, 1.2 and 2.0 do not touch the start or the state machine. The sequencer proof reads release 1.0's register block from ``rtl/``; by hand it also passed with each later release's. Sign-off's mutant run counts mutant 23 as a survivor until it is run again, although the two proofs together show that slot 5 never holds a queued item. The testbench still asserts the bound in every run.

@@ -356,3 +356,54 @@ Floorplan
 The floorplan follows the data flow. The value memories sit in facing pairs along the south edge, flush with the core, lanes 0 to 3 over M0 to M3 in the west half and lanes 4 to 7 over M4 to M7 in the east half. The index memories sit at the centre of that row under the register file. The register file is at the centre of the band above, with the root adder and accumulator beside it. The vector banks and the block-stream memories are on the north edge near the exchange pins. Macros are placed R0 or MY only, because a rotation would put their M4 pins across the routing direction. Each faces its pin edge into a channel of about 10 um that holds its read register.
 
 The outline is a 3:2 rectangle at 62% starting utilization, macros counted, fixed at RTL freeze from the synthesized area with scan flops. The Floorplan document derives the sizes.
+
+Release 2.0
+-----------
+
+Release 2.0 is the 1.3 GHz grade of release 1.2. It keeps release 1.2's function, register map, deadline monitor and clear on write, its die of 247.86 x 165.24 um and its pins in the same order, and it runs ``clk`` at 769 ps. The layout is built anew from synthesis. Every target other than the period is release 1.2's, and the port budgets are the same times as before because the chip's routes to the engines stay. The exchange therefore leaves 229 ps inside the block in place of 293 ps.
+
+Pipeline
+~~~~~~~~
+
+No stage is added. The pipeline table of release 2.0 is the table above, with the same cycle for every step, and the changes below sit inside a stage or move work across a register that already exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Registered at the end of cycle
+     - Release 2.0's change
+   * - Index word registered at its macro, then at the sequencer
+     - c-2, c-1
+     - none
+   * - Register-file read into the lane operand registers
+     - c
+     - none
+   * - Multiply, three stages
+     - c+3
+     - Stage 1 keeps the two 24 x 12 half products and reduces the low product's bottom 12 bits to one sticky flop. Stage 2 adds product bits 12 to 35 only and forms the exponent's range flags. Stage 3 adds the high half's carry with a 12-bit increment beside the rounding.
+   * - Adder tree, three levels of two stages
+     - c+9
+     - Stage 1 of each adder forms both exponent differences at once, aligns each operand in a shifter of its own and picks the aligned operand by the borrow. The magnitude compare only steers the last swap ahead of the add, where the exponents are equal and no shift is needed.
+   * - Accumulate, two stages
+     - c+11
+     - The same adder.
+   * - Writeback
+     - c+12
+     - none
+   * - Result readable by a beat issuing in cycle
+     - c+13
+     - none
+
+Both adders and the multiplier give exactly release 1.2's result for every input, which a proof checks output for output (``make fp-equivalence``).
+
+The latency bounds are counted as for release 1.2. A register-file read takes one cycle. The result loop takes w + 1 - c = 13 cycles by this table, and 14 by the testbench's count, which measures it from the ports, against the bound of 15. The hazard cases timed to a writeback at c+12 keep their window, so release 2.0 needs no new hazard case. A solve of the sustained workload takes as many cycles as in release 1.2 (1,070), which is 822.8 ns at 769 ps against the grade's bound of 850 ns.
+
+Changes at the ports
+~~~~~~~~~~~~~~~~~~~~
+
+Three changes keep the exchange and right-hand-side inputs inside their budgets. None of them moves a transfer, a ready or a register value by a cycle as seen at the ports.
+
+- The exchange-in valid pin goes straight to a register without reset. The transfer is taken when that register and a copy of ``bxi_ready`` registered beside it are both set, which is the same cycle as before.
+- The count of output words in flight forms both of its next values ahead of the send, which arrives late from ``sol_ready`` and ``bxo_ready``, and the send only selects between them.
+- SOLVE_CYCLES and STALL_CYCLES clear at the edge after a start instead of at the start's own edge, which takes the start decode from the west pins off their 64 flops. No solving cycle falls between the two edges, because a start is followed by four cycles of the start wait, and a read of either counter in that cycle returns 0, as it did before.

@@ -29,6 +29,11 @@ order, to a copy of the sources of the release before it:
      - ``build/source_1_2``
      - ``build/eco_1_2``
      - ``signoff/trsv_1_2.toml``
+   * - 2.0
+     - ``eco/2.0``, on top of 1.2's
+     - ``build/source_2_0``
+     - ``build/hold_2_0``, built anew from synthesis
+     - ``signoff/trsv_2_0.toml``
 
 A copy holds the Makefile and every make include, so ``make -C build/source_1_1 bench`` runs that release's
 testbench as ``make bench`` runs release 1.0's. ``build/source_<release>.json`` is the copy's design
@@ -39,3 +44,10 @@ on the copy (``eco/<release>/faults``).
 In each folder, ``rtl.patch`` changes the RTL and ``tests.patch`` the model, the testbench, the unit tests
 and the test inputs that the model writes (``tests/cases``). A patch is written with ``git diff`` from the
 sources of the release before it to those of the new release, and applies with ``patch -p1`` in the copy.
+
+Release 2.0 is not an ECO: it is release 1.2's function built anew at 769 ps in release 1.2's die with
+release 1.2's pins, but its sources are made the same way. ``constraints.patch`` sets the period and the
+bounds that follow it, and ``rtl.patch`` holds the RTL changes that the timing reports called for. Its copy
+may add RTL files, so its design description takes the file list from the copy. Its bench entry is taken
+whole from release 1.2's design description, and ``make check-bench-2-0`` holds every file that it names to
+a copy made from the locked testbench, model and tests.
