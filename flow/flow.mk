@@ -248,7 +248,9 @@ endef
 $(VIEW_SESSION)/trsv_%.lib: $(VIEW_DIR)/inputs.sum $(VIEW_SESSION)/func_constraints.sdc
 	$(call view_session,func,$*)
 
-$(VIEW_SESSION)/trsv.lef $(VIEW_SESSION)/trsv_func.sdc: $(VIEW_SESSION)/trsv_slow.lib
+# The abstract and the functional SDC come from the slow session. The empty recipe has make look at them
+# again once that session has run.
+$(VIEW_SESSION)/trsv.lef $(VIEW_SESSION)/trsv_func.sdc: $(VIEW_SESSION)/trsv_slow.lib ;
 
 $(VIEW_SESSION)/trsv_shift.sdc: $(VIEW_DIR)/inputs.sum $(VIEW_SESSION)/shift_constraints.sdc
 	$(call view_session,shift,slow)
