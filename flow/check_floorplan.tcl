@@ -68,7 +68,14 @@ set problems {}
 if {abs($start - $target) > 2.0} {
     lappend problems [format "%.1f%% against %g%%" $start $target]
 }
-verdict [format "starting utilization %.1f%%" $start] $problems
+# Repair that rebuilds logic gives its new cells the source TIMING too, so after it the figure no longer
+# counts the synthesized cells alone. On a routed layout it is then shown, and the placement's check judges
+# it.
+if {[info exists ::env(JUDGE_START)] && !$::env(JUDGE_START)} {
+    puts [format "check_floorplan: starting utilization %.1f%% counted on the routed layout, judged on the placement" $start]
+} else {
+    verdict [format "starting utilization %.1f%%" $start] $problems
+}
 puts [format "check_floorplan: placed utilization %.1f%% with taps and added buffers" [expr {100.0 * $placed / $core_area}]]
 
 # MACROS

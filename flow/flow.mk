@@ -343,8 +343,10 @@ check-floorplan: build/$(PLACE_CHECKED)/trsv.odb
 	CHECK_DEF=build/$(PLACE_CHECKED)/trsv.def SCAN_CHAINS=$(call scan_chains_of,$(PLACE_CHECKED)) \
 	    openroad -no_splash -exit flow/check_floorplan.tcl
 
+# Release 2.0's repair rebuilds logic, so its routed layout no longer tells the synthesized cells from the
+# added ones, and its starting utilization is judged on the placement alone.
 check-final: build/$(LAST_STAGE)/trsv.odb
-	CHECK_DEF=build/$(LAST_STAGE)/trsv.def SCAN_CHAINS=$(SCAN_CHAINS_BUILT) \
+	CHECK_DEF=build/$(LAST_STAGE)/trsv.def SCAN_CHAINS=$(SCAN_CHAINS_BUILT) JUDGE_START=$(if $(filter %_2_0,$(LAST_STAGE)),0,1) \
 	    openroad -no_splash -exit flow/check_floorplan.tcl
 
 # A macro turned R90 must fail the check.
