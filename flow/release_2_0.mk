@@ -38,7 +38,7 @@ NETLIST_2_0 ?= build/synth$(SUFFIX_2_0)/trsv.v
 # $(1) is the stage, $(2) the database or netlist it starts from, $(3) the corners, $(4) the stage's own inputs besides its
 # script, $(5) its settings.
 define stage_2_0
-build/$(1)$(SUFFIX_2_0)/inputs.sum: $(2) FORCE
+build/$(1)$(SUFFIX_2_0)/inputs.sum: $(2) $(4) FORCE
 	$$(call input_sum,$(2) $$(SDC_2_0) $$(ROUTER_SETTINGS_2_0) flow/load.tcl flow/$(1).tcl $(4),$$(FLOW_VT) $(5))
 
 build/$(1)$(SUFFIX_2_0)/trsv.odb: build/$(1)$(SUFFIX_2_0)/inputs.sum
