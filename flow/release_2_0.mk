@@ -6,6 +6,9 @@ SOURCE_2_0 = build/source_2_0
 SDC_2_0 = $(SOURCE_2_0)/constraints/trsv_func.sdc
 SHIFT_SDC_2_0 = $(SOURCE_2_0)/constraints/trsv_shift.sdc
 PIN_DEF_2_0 = build/eco_1_2/trsv.def
+
+# The source copy's constraints come with its design description.
+$(SDC_2_0) $(SHIFT_SDC_2_0): build/source_2_0.json ;
 SUFFIX_2_0 ?= _2_0
 
 # SETTINGS
