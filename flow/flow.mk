@@ -229,7 +229,8 @@ views: $(VIEWS)
 
 $(VIEW_DIR)/inputs.sum: build/$(VIEW_STAGE)/trsv.odb FORCE
 	$(call input_sum,build/$(VIEW_STAGE)/trsv.odb build/$(VIEW_STAGE)/trsv.spef $(call scan_chains_of,$(VIEW_STAGE)) \
-	    $(VIEW_CONSTRAINTS)/trsv_func.sdc $(VIEW_CONSTRAINTS)/trsv_shift.sdc flow/load.tcl flow/views.tcl,$(FLOW_VT) $(MACROS))
+	    $(VIEW_CONSTRAINTS)/trsv_func.sdc $(VIEW_CONSTRAINTS)/trsv_shift.sdc flow/load.tcl flow/views.tcl,$(FLOW_VT) $(MACROS) \
+	    $(if $(VIEW_CONSTRAINTS_FIRST),constraints first))
 
 $(VIEW_SESSION)/%_constraints.sdc: $(VIEW_CONSTRAINTS)/trsv_%.sdc $(VIEW_DIR)/inputs.sum
 	@mkdir -p $(@D)
@@ -239,6 +240,7 @@ $(VIEW_SESSION)/%_constraints.sdc: $(VIEW_CONSTRAINTS)/trsv_%.sdc $(VIEW_DIR)/in
 define view_session
 	@echo "views: $(1) mode, $(2) corner"
 	@STAGE_DIR=$(VIEW_SESSION) STAGE_IN=build/$(VIEW_STAGE)/trsv.odb CORNERS=$(2) VIEW_MODE=$(1) \
+	    VIEW_CONSTRAINTS_FIRST=$(VIEW_CONSTRAINTS_FIRST) \
 	    VIEW_SDC=$(VIEW_SESSION)/$(1)_constraints.sdc VIEW_SPEF=build/$(VIEW_STAGE)/trsv.spef \
 	    $(PNR) flow/views.tcl > $(VIEW_SESSION)/log_$(1)_$(2).txt 2>&1 \
 	    || { tail -n 30 $(VIEW_SESSION)/log_$(1)_$(2).txt; exit 1; }
@@ -281,10 +283,10 @@ release-views: $(addprefix $(VIEW_DIR)/,$(RELEASED_VIEWS))
 .PHONY: views-1-1 views-1-2
 
 views-1-1:
-	$(MAKE) $(addprefix build/views_1_1/,$(RELEASED_VIEWS)) VIEW_STAGE=hold_1_1 VIEW_DIR=build/views_1_1
+	$(MAKE) $(addprefix build/views_1_1/,$(RELEASED_VIEWS)) VIEW_STAGE=hold_1_1 VIEW_DIR=build/views_1_1 VIEW_CONSTRAINTS_FIRST=1
 
 views-1-2:
-	$(MAKE) $(addprefix build/views_1_2/,$(RELEASED_VIEWS)) VIEW_STAGE=eco_1_2 VIEW_DIR=build/views_1_2
+	$(MAKE) $(addprefix build/views_1_2/,$(RELEASED_VIEWS)) VIEW_STAGE=eco_1_2 VIEW_DIR=build/views_1_2 VIEW_CONSTRAINTS_FIRST=1
 
 # The layer map and cell LEFs come from the platform; the macros have no GDS and stay empty.
 # $(1) is the stage whose DEF is streamed, $(2) the GDS file.

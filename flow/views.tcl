@@ -6,10 +6,18 @@ set mode $::env(VIEW_MODE)
 
 # CONSTRAINTS AND PARASITICS
 # One mode and one corner a session, from constraints without set_driving_cell, so that a view carries
-# neither another corner's delays nor the driver's.
+# neither another corner's delays nor the driver's. The parasitics come first: the constraints name the port
+# registers' reference pin when they are read, as the register nearest the mean clock arrival, and that
+# arrival must be the routed one. Releases 1.1 and 1.2 were released with the constraints read first, and
+# VIEW_CONSTRAINTS_FIRST=1 rebuilds their views as released.
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
-read_spef $::env(VIEW_SPEF)
+if {[info exists ::env(VIEW_CONSTRAINTS_FIRST)] && $::env(VIEW_CONSTRAINTS_FIRST) eq "1"} {
+    read_sdc $::env(VIEW_SDC)
+    read_spef $::env(VIEW_SPEF)
+} else {
+    read_spef $::env(VIEW_SPEF)
+    read_sdc $::env(VIEW_SDC)
+}
 
 # CLOCK ARRIVAL AT THE PORT REGISTERS
 foreach clock {clk reg_clk} {
