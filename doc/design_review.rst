@@ -126,7 +126,7 @@ Rows R1 to R10 come from the plan's design review, which worked concrete cases t
      - A locked pending row ``*`` lets any item be listed while work lands, the bench's among them.
      - moderate
      - Kept, so that work can land while the grade closes. A release needs SIGNOFF PASS with the release bars, so no row survives to it.
-     - ``signoff run --release`` on trsv-2.0 in the release run.
+     - ``signoff run --release`` on trsv-2.0 in the release run r34, with ``tb/pending`` empty.
    * - G6
      - The draft goal ``solve_ns`` multiplied the cycles by a fixed 0.769, so a block left at a longer period would report a solve time that it does not have.
      - moderate

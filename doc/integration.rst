@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The chip's top level places twelve copies of the block. The block's behaviour at its ports is in the Interface document, and its floorplan in the Floorplan document. Every figure below names the run (``r`` numbers are records in ``runs/``) or the command that gave it. Release 1.0's release run is r20, release 1.1's is r22, whose figures equal those of the record run r21, and release 1.2's is r29, whose figures equal those of the record run r26. Release 2.0's figures come from its record run r32.
+The chip's top level places twelve copies of the block. The block's behaviour at its ports is in the Interface document, and its floorplan in the Floorplan document. Every figure below names the run (``r`` numbers are records in ``runs/``) or the command that gave it. Release 1.0's release run is r20, release 1.1's is r22, whose figures equal those of the record run r21, and release 1.2's is r29, whose figures equal those of the record run r26. Release 2.0's release run is r34, whose figures equal those of the record run r32.
 
 Release 2.0
 -----------
@@ -18,7 +18,8 @@ release 1.2's routed DEF (r32: 0 changes). Every layer inside the block is new. 
   on ``clk`` in functional mode are 384.5 ps, half the period.
 - Read again: all six views in ``views/``, which are release 2.0's. The abstract's pins equal release
   1.2's, pin for pin, and its obstructions are new. The Liberty models, both SDC views and the scan chains
-  are new. Release 1.2's views stay in ``release/1.2/views``.
+  are new, and the SDC views' reference register is chosen on the routed parasitics (Release 2.0's views,
+  read in r33, below). Release 1.2's views stay in ``release/1.2/views``.
 - The scan chains are stitched anew: still 16, 15 on ``clk`` and one on ``reg_clk``, none mixing clocks, the
   longest 631 flops. The test program's patterns must be regenerated from ``views/scan_chains.txt``.
 - The mean clock arrival at the port registers from an ideal edge at the pin is 240.0 ps at SS and 144.7 ps
@@ -421,6 +422,74 @@ What was read, and what was not:
 - The scan chain description was read by ``make scan-sim``, which shifted every chain of the routed netlist as the description gives it (16 chains, 0 errors, r17 and r21).
 - The models of release 1.1 read as release 1.0's did at the ports quoted above: ``sol_data[0]`` 387.1 to 464.3 ps at SS and 215.4 to 249.4 ps at FF with the top's derates, ``bxi_data[0]`` setup -37.2 ps at SS (r21).
 - Not read: the GDS, and the netlist and parasitics as a top's flat timing would read them with ``read_spef -path``. No top-level layout was routed to the LEF's pins.
+
+Release 2.0's views, read in r33
+--------------------------------
+
+``make read-views`` read release 2.0's six views on the routed layout of r33, which r34 rebuilt byte for byte, without a stop or a new warning. The constraint views are those of commit 8da24bc, whose view sessions read the parasitics before the constraints, so that the port registers' reference pin is the register nearest the routed mean arrival (``u_csr.exchange_list[51]``). The views of 4754d69 named a register chosen before the parasitics were read, 10.7 ps under that mean; releases 1.1 and 1.2 keep theirs as released.
+
+The model's arcs, worst port of each group, with every delay outside the block at zero:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Setup, SS / FF (ps)
+     - Hold, SS / FF (ps)
+     - Clock to output, SS / FF (ps)
+   * - Factor load
+     - -27.4 / -40.0
+     - 153.6 / 107.4
+     - 442.8 to 476.9 / 242.5 to 254.7
+   * - Right-hand side
+     - 50.9 / 13.1
+     - 173.9 / 117.6
+     - 472.5 to 509.6 / 257.7 to 271.4
+   * - Solution
+     - 56.5 / 22.7
+     - 132.8 / 92.8
+     - 383.7 to 480.5 / 220.5 to 264.3
+   * - Exchange in
+     - -69.7 / -58.6
+     - 172.9 / 117.1
+     - 325.5 to 344.6 / 195.3 to 205.6
+   * - Exchange out
+     - -69.0 / -45.0
+     - 190.6 / 118.0
+     - 322.3 to 370.3 / 192.2 to 214.2
+   * - Register port (``reg_clk``)
+     - 257.9 / 117.2
+     - 2.2 / 10.3
+     - 234.3 to 315.7 / 120.5 to 154.0
+   * - Test
+     - 132.7 / 53.8
+     - 196.0 / 117.2
+     - 310.1 to 464.5 / 152.9 to 262.4
+
+For the exchange inputs at SS: 240.0 + 540 - 69.7 = 710.3 ps against 744 ps (the period less the uncertainty), a margin of 33.7 ps at the model's pin with an ideal input edge. Sign-off, which drives the pin through a BUFx4 and extracts its own parasitics, leaves 2.4 ps on ``bxo_ready``.
+
+The SDC views on the routed netlist, worst slack of each reading, with 42 unconstrained endpoints in each (the same kinds as in release 1.1):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Worst setup slack (ps)
+     - Worst hold slack (ps)
+   * - Functional, SS
+     - 15.0 (``bxo_ready``)
+     - 11.5
+   * - Functional, FF
+     - 91.6
+     - 6.2 (inside the block; ``bxo_ready`` 8.1)
+   * - Shift, SS
+     - 166.7
+     - 11.5
+   * - Shift, FF
+     - 425.9
+     - 6.2
+
+With 4754d69's views the same readings gave 24.0 ps of setup at SS and 0.0 ps of hold at FF, both on ``bxo_ready`` (r33). The remaining gap to sign-off's +2.4 ps is about 10 ps of the input's driving cell, which the views leave out, and sign-off's own extraction and reference register.
 
 Resets
 ------

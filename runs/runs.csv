@@ -33,3 +33,5 @@ r29,2026-12-23,release,21.4,0.0,7.8,0,0,26159,68280
 r30,2026-12-23,place,-28.1,-125.7,18.6,,,25547,55875
 r31,2026-12-23,eco,2.6,0.0,6.2,0,0,26408,70504
 r32,2026-12-23,record,2.4,0.0,4.7,0,0,26408,70504
+r33,2026-12-23,release,2.4,0.0,4.7,0,0,26408,70504
+r34,2026-12-23,release,2.4,0.0,4.7,0,0,26408,70504
