@@ -13,6 +13,7 @@ include tb/formal/fp_equivalence.mk
 include tests/unit/fp.mk
 include tests/unit/periphery.mk
 include tests/unit/clear_reset.mk
+include tests/unit/start_readies.mk
 include model/murphi/murphi.mk
 include tb/scan/scan.mk
 include tb/xprop/xprop.mk
