@@ -145,8 +145,9 @@ routed layout. For the top level:
   generated-by line, and sign-off's frozen check holds the ports, pins, pin order, outline and every placed
   cell of release 1.0. The top's floorplan and its routes to the block stand.
 - Read again: the Liberty models at SS and FF, both SDC views and ``views/scan_chains.txt``. The chains
-  gain the 42 new flops: chains 3 to 7 on ``clk`` now hold 631 to 638 flops, and chain 15 on ``reg_clk``
-  holds 70, so a shift takes 638 cycles.
+  gain the 42 new flops: chains 2 to 5 on ``clk`` now hold 638 flops, chain 6 holds 637 and chain 15 on
+  ``reg_clk`` holds 70. Chain 6 inverts and chain 15 does not, the reverse of release 1.0, and a shift
+  takes 638 cycles.
 - The layout carries 329 spare cells in 20 groups for metal-only fixes (Floorplan document, Spare cells).
   They are named ``spare_*``, with their inputs tied low and their outputs open.
 
@@ -500,7 +501,7 @@ Resets
 Scan
 ----
 
-The block has full scan with 16 chains, never mixing the clocks (``views/scan_chains.txt``):
+Release 2.0 has full scan with 16 chains, never mixing the clocks (``views/scan_chains.txt``):
 
 .. list-table::
    :header-rows: 1
@@ -509,30 +510,20 @@ The block has full scan with 16 chains, never mixing the clocks (``views/scan_ch
      - Clock
      - Flops each
      - Output
-   * - 0
+   * - 0, 7
      - ``clk``
      - 631
      - inverted
-   * - 1, 7 to 14
+   * - 1 to 6, 8 to 14
      - ``clk``
      - 630
      - not inverted
-   * - 2 to 5
-     - ``clk``
-     - 638
-     - not inverted
-   * - 6
-     - ``clk``
-     - 637
-     - inverted
    * - 15
      - ``reg_clk``
      - 70
      - not inverted
 
-Release 1.1 put its 42 new flops into chains 2 to 6 and 15, so chains 6 and 15 changed their inversion
-against release 1.0 (chain 6 now inverts, chain 15 no longer does), and the longest chain, which sets the
-shift length, grew from 631 to 638 flops. The 9 spare flops are in no chain.
+A shift takes 631 cycles, the length of the longest chain. The 9 spare flops are in no chain.
 
 Every scan flop gives only QN, so each flop inverts and a chain of odd length returns its bits inverted. Chain n runs from ``scan_in[n]`` to ``scan_out[n]``.
 

@@ -1,7 +1,7 @@
 Caloocan-TRSV interface
 =======================
 
-The block has four streaming ports on ``clk`` and a register port on ``reg_clk``. Every streaming port is valid/ready: a transfer takes place at a rising edge of ``clk`` where both are high. The block's outputs hold valid and data until the transfer. Every ready is driven by a flop, and every data input is registered at its pin.
+The block has four streaming ports on ``clk`` and a register port on ``reg_clk``. Every streaming port is valid/ready: a transfer takes place at a rising edge of ``clk`` where both are high. The block's outputs hold valid and data until the transfer. An input may drop valid before its transfer. Every ready is driven by a flop, and every data input is registered at its pin.
 
 Ports
 -----
@@ -105,9 +105,9 @@ Every value is an IEEE binary32 word. Unknowns are numbered 0 to 1,023.
    * - Transfer
      - Content
    * - Right-hand-side beat n
-     - Unknowns 4n to 4n+3, unknown 4n+j in bits 32j+31 to 32j. Beats are counted from 0 after idle, after reset and after each ``rhs_last``, and the count wraps at 256.
+     - Unknowns 4n to 4n+3, unknown 4n+j in bits 32j+31 to 32j. Beats are counted from 0 after reset, after each ``rhs_last`` and after each solve, and the count wraps at 256.
    * - Solution beat n
-     - The same layout, n from 0 to 255. ``sol_last`` is set on beat 255.
+     - The same layout, n from 0 to 255. ``sol_last`` is set on beat 255. An unknown that no row writes is sent as loaded, bit for bit.
    * - Exchange in
      - Value in bits 31:0, unknown in bits 41:32. Bits 63:42 are ignored.
    * - Exchange out
@@ -134,7 +134,7 @@ Each factor-load transfer writes at the LOAD pointer, which then advances by one
      - Word pairs. Pointer n writes stream words 2n and 2n+1.
      - Word 2n in bits 31:0 and word 2n+1 in bits 63:32. Bits 127:64 are ignored.
 
-The pointer wraps at 2,048 in region 0, 1,024 in region 1 and 256 in region 2, and a pointer written beyond its region's size is taken modulo that size. Region 3 transfers are accepted and dropped. A LOAD write wins over an advance in the same cycle. The image itself is described in the specification's Program format section.
+The pointer wraps at 2,048 in region 0, 1,024 in region 1 and 256 in region 2. A pointer written beyond its region's size is taken modulo that size, and LOAD reads back the value written until the first transfer. Region 3 transfers are accepted and dropped, and the pointer advances and wraps at 2,048. A LOAD write wins over an advance in the same cycle. The image itself is described in the specification's Program format section.
 
 Register port
 -------------
@@ -175,7 +175,7 @@ Addresses count 32-bit words. Unmapped addresses read as zero and ignore writes.
    * - 0x005
      - STALL_CYCLES
      - R
-     - Cycles of the last solve in which a beat waited to issue.
+     - Solving cycles of the last solve in which no beat issues, idle slots excepted, counted up to the cycle after the last beat issues or up to the cycle that finds an error. Waits for a block's refill count.
    * - 0x006
      - ERROR_BEAT
      - R
@@ -183,11 +183,11 @@ Addresses count 32-bit words. Unmapped addresses read as zero and ignore writes.
    * - 0x007
      - SOLVE_COUNT
      - R
-     - [15:0] Solves ended since reset, with or without error.
+     - [15:0] Solves ended since reset, with or without error. Wraps to 0 after 0xFFFF.
    * - 0x008
      - BX_COUNT
      - RW
-     - [5:0] Entries of the exchange list that are sent, 0 to 32. A larger value is taken as 32.
+     - [5:0] Entries of the exchange list that are sent, 0 to 32. A larger value in these bits is stored as 32.
    * - 0x009
      - DEADLINE
      - RW
@@ -226,7 +226,7 @@ Order and contention
    * - Solution out and exchange out on one bank
      - Never at once. The exchange list is read after the solution's last beat has been sent.
    * - ``rst_n`` alone
-     - The register side keeps running. The compute side is idle after the reset, with its registers at their reset values, and the solve in progress is lost. Streaming readies and valids fall within four ``clk`` cycles of the pin and stay low during the reset. A register access waits without ``reg_ack`` and is served once after the reset.
+     - The register side keeps running. The compute side is idle after the reset, with its registers at their reset values, and the solve in progress is lost. Streaming readies and valids fall within four ``clk`` cycles of the pin and stay low during the reset. The memories and vector banks keep their contents. An access done before the reset takes hold is acknowledged without being done again, and the reset undoes its effect. Any other register access waits without ``reg_ack`` and is served once after the reset.
    * - Transfers taken as ``rst_n`` takes hold
      - Let edge E be the ``clk`` edge at which the synchronized reset takes hold, which is the last edge with ``fl_ready`` and ``rhs_ready`` high and the third rising edge after the pin falls. A transfer taken at E is lost on every port. A factor-load transfer taken at the edge before E is lost as well, because its write register is cleared. A right-hand-side beat taken at the edge before E is written. An exchange-in word taken at the edge before E is written, except when a right-hand-side beat taken at the same edge writes another word of the same bank. That word would wait a cycle in the exchange hold register, and the reset clears it. Every transfer taken earlier reaches its memory.
    * - ``reg_rst_n`` alone

@@ -147,7 +147,7 @@ The stream holds one record per block, from word 0 on, with no gaps:
      - Window entries that receive the stream items. Exactly s bits are set.
    * - items
      - 9:0, 19:10, 29:20
-     - The stream items' unknowns, three to a word, in ascending entry order of the mask. ceil(s/3) words.
+     - The stream items' unknowns, three to a word, in ascending entry order of the mask. ceil(s/3) words. Unused slots are ignored.
 
 A block's beats follow the previous block's beats in the index and value memories. Block k uses the window of its header, and its refill writes that window with s + i items. A block with a refill must use the other window than the block before it.
 
@@ -245,7 +245,7 @@ Program errors
 
 Each error stops the solve. No further beat issues, rows already closed finish their writeback, and the block returns to idle with the code in STATUS and the beat number in ERROR_BEAT. No solution is sent. Where several errors meet on one beat, the lowest code is reported.
 
-A beat-level error reports the beat being checked, and ``ROW_AT_END`` is checked with the other errors of the block's last beat. A header is judged when its block is due to start, so BAD_HEADER reports the first beat of that block, even though the gather reads the header earlier. For an index-item count that differs, that is the first beat of the block whose count differs, and for items carried by the last block, the beat number after the last beat. WATCHDOG reports the beat that waits.
+A beat-level error reports the beat being checked, and ``ROW_AT_END`` is checked with the other errors of the block's last beat. A header is judged when its block is due to start, before that block's first beat is checked, so BAD_HEADER reports the first beat of the block and stands alone on it, even though the gather reads the header earlier. For an index-item count that differs, that is the first beat of the block whose count differs, and for items carried by the last block, the beat number after the last beat. WATCHDOG reports the beat that waits.
 
 .. list-table::
    :header-rows: 1
@@ -327,9 +327,9 @@ Clearing the count
 
 From release 1.2 the scheduler clears OVERRUN_COUNT by writing it, with any value, so that each read gives the overruns since its last clear. The clear takes effect at the ``clk`` edge at which the write is done on the compute side. That is the edge that flips the response toggle, and the fourth rising edge of ``clk`` when the edge at which the first synchronizer flop takes the request toggle's change is counted as the first. OVERRUN_COUNT reads 0 from the next cycle, and ``reg_ack`` of the write rises at least two ``reg_clk`` edges later. A read requested after that ``reg_ack`` therefore sees only the overruns counted after the clear.
 
-A count step at the same edge as the clear is kept: the count reads 1 after that edge, so no overrun is lost between a read and the clear that follows it. A clear of a saturated count gives 0, or 1 with a step at its edge, and counting then goes on as before.
+A count step at the same edge as the clear is kept, and the count reads 1 after that edge. An overrun counted after a read and before the clear that follows it is cleared with the count, so a scheduler that must see every overrun reads and clears while no solve runs. A clear of a saturated count gives 0, or 1 with a step at its edge, and counting then goes on as before.
 
-A clear during a solve changes only the count. OVERRUN, DEADLINE and the solve go on, and an overrun later in that solve counts from the cleared value. A clear write cut short by ``rst_n`` is served again after the reset, like any access, and then clears the count that the reset has already cleared. ``reg_rst_n`` alone does not clear the count, and a clear write that it cuts short is done exactly once or not at all.
+A clear during a solve changes only the count. OVERRUN, DEADLINE and the solve go on, and an overrun later in that solve counts from the cleared value. A clear write cut short by ``rst_n`` is done once, before the reset or after it, and the count reads 0 either way. ``reg_rst_n`` alone does not clear the count, and a clear write that it cuts short is done exactly once or not at all.
 
 Clocks, resets and modes
 ------------------------
@@ -338,10 +338,10 @@ Clocks, resets and modes
 
 Each reset input is synchronized into each clock domain by ``trsv_sync``, and every flop resets synchronously. In ``test_mode`` the synchronized resets follow the reset pins directly, so that scan can control them.
 
-- ``rst_n`` alone resets the compute side. The register side keeps running. ``fl_ready``, ``rhs_ready``, ``bxi_ready``, ``sol_valid`` and ``bxo_valid`` are low while it lasts. Transfers taken as the reset takes hold are written or lost as the Interface document's Order and contention table gives. A register access waits, without ``reg_ack``, until the compute side is out of reset, and is then served once.
+- ``rst_n`` alone resets the compute side. The register side keeps running. ``fl_ready``, ``rhs_ready``, ``bxi_ready``, ``sol_valid`` and ``bxo_valid`` are low while it lasts. Transfers taken as the reset takes hold are written or lost as the Interface document's Order and contention table gives. A register access done on the compute side before the reset takes hold is acknowledged without being done again, and the reset undoes its effect. An access not yet done waits, without ``reg_ack``, until the compute side is out of reset, and is then served once.
 - ``reg_rst_n`` alone resets the register side. ``reg_ack`` stays low and no access is accepted while it lasts. The request toggle, address and write data keep their values, so an access already passed to the compute side is served exactly once. After the reset, no new access is accepted until the synchronized response equals the request toggle.
 - The compute side's last-seen and response toggles and its read-data register keep their values through ``rst_n`` alone. The request toggle and the compute side's toggles clear only while both resets are asserted, which each side detects from the other reset's synchronized copy. The two toggle synchronizers have no reset, so neither side's reset can make a finished access look new.
-- Each reset pulse, each gap between pulses and any overlap of the two resets must last at least three ``reg_clk`` cycles. A shorter overlap can clear one side only, which either replays the last access or starts one with a cleared address.
+- Each reset pulse, each gap between pulses and any overlap of the two resets must last at least three ``reg_clk`` cycles. A shorter overlap can clear one side only, which either replays the last access or starts one with a cleared address. This rule counts ``reg_clk`` cycles and so takes ``reg_clk`` as the slower clock. It and the register handshake hold for a ``clk`` period from 769 ps up to the ``reg_clk`` period (10 ns).
 
 Scan and clock gating
 ~~~~~~~~~~~~~~~~~~~~~
@@ -397,7 +397,7 @@ No stage is added. The pipeline table of release 2.0 is the table above, with th
 
 Both adders and the multiplier give exactly release 1.2's result for every input, which a proof checks output for output (``make fp-equivalence``).
 
-The latency bounds are counted as for release 1.2. A register-file read takes one cycle. The result loop takes w + 1 - c = 13 cycles by this table, and 14 by the testbench's count, which measures it from the ports, against the bound of 15. The hazard cases timed to a writeback at c+12 keep their window, so release 2.0 needs no new hazard case. A solve of the sustained workload takes as many cycles as in release 1.2 (1,070), which is 822.8 ns at 769 ps against the grade's bound of 850 ns.
+The latency bounds are counted as for release 1.2. A register-file read takes one cycle. The result loop takes w + 1 - c = 13 cycles by this table, and 14 by the testbench's count, which measures it from the ports, against the bound of 15. The hazard cases timed to a writeback at c+12 keep their window, so release 2.0 needs no new hazard case. The testbench's sustained workload takes as many cycles as in release 1.2 (1,070), which is 822.8 ns at 769 ps against the grade's bound of 850 ns. That bound holds for this workload only. The Budget section allows any solve of the sustained workload 1,340 cycles, which is 1,030 ns at 769 ps, and the requirements' 1,400 cycles hold.
 
 Changes at the ports
 ~~~~~~~~~~~~~~~~~~~~
