@@ -14,7 +14,7 @@ ECO_HOLD_MARGIN ?= 12
 SDC_FILE ?= constraints/trsv_func.sdc
 RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
 NETLIST ?= build/synth/trsv.v
-LAST_STAGE ?= hold_2_0
+LAST_STAGE ?= ports_2_0
 
 export PLATFORM_DIR FLOW_VT MACROS SDC_FILE RTL_FILES CORE_UTILIZATION CORE_ROWS PLACE_DENSITY NETLIST
 export SIGNAL_LAYERS CLOCK_LAYERS CTS_OPTIONS SETUP_MARGIN ECO_SETUP_MARGIN HOLD_MARGIN ECO_HOLD_MARGIN ECO_HOLD_OPTIONS

@@ -128,10 +128,32 @@ build/thresholds$(SUFFIX_2_0)/trsv.v build/thresholds$(SUFFIX_2_0)/trsv.spef: bu
 
 $(eval $(call eco_round_2_0,hold,thresholds,hold))
 
+# PORT PATHS
+# The last round reads the routed parasitics before the constraints, so that the port registers' reference
+# pin is the one sign-off chooses. The rounds before read the exchange's ready paths up to 6 ps better than
+# sign-off (r35). On input port paths with less than PORT_SETUP_KEEP_2_0 ps of setup slack, cells go one
+# threshold faster while every path through them keeps PORT_HOLD_KEEP_2_0 ps of hold slack.
+PORT_SETUP_KEEP_2_0 ?= 4
+PORT_HOLD_KEEP_2_0 ?= 4
+
+build/ports$(SUFFIX_2_0)/inputs.sum: build/hold$(SUFFIX_2_0)/trsv.odb FORCE
+	$(call input_sum,build/hold$(SUFFIX_2_0)/trsv.odb build/hold$(SUFFIX_2_0)/trsv.spef $(SDC_2_0) $(ROUTER_SETTINGS_2_0) \
+	    flow/load.tcl flow/routed.tcl flow/ports.tcl,$(FLOW_VT) $(PORT_SETUP_KEEP_2_0) $(PORT_HOLD_KEEP_2_0))
+
+build/ports$(SUFFIX_2_0)/trsv.odb: build/ports$(SUFFIX_2_0)/inputs.sum
+	@echo "2.0 ports: running"
+	@STAGE_DIR=build/ports$(SUFFIX_2_0) STAGE_IN=build/hold$(SUFFIX_2_0)/trsv.odb CORNERS="slow fast" \
+	    SETUP_KEEP=$(PORT_SETUP_KEEP_2_0) HOLD_KEEP=$(PORT_HOLD_KEEP_2_0) $(SETTINGS_2_0) $(PNR) flow/ports.tcl \
+	    > build/ports$(SUFFIX_2_0)/log.txt 2>&1 \
+	    || { tail -n 30 build/ports$(SUFFIX_2_0)/log.txt; echo "2.0 ports: failed, see build/ports$(SUFFIX_2_0)/log.txt"; exit 1; }
+	@grep '^ports: ' build/ports$(SUFFIX_2_0)/log.txt
+
+build/ports$(SUFFIX_2_0)/trsv.v build/ports$(SUFFIX_2_0)/trsv.spef build/ports$(SUFFIX_2_0)/trsv.def: build/ports$(SUFFIX_2_0)/trsv.odb
+
 .PHONY: layout-2-0
 
 # The release's layout is the last round's.
-LAYOUT_2_0 = build/hold$(SUFFIX_2_0)
+LAYOUT_2_0 = build/ports$(SUFFIX_2_0)
 layout-2-0: $(LAYOUT_2_0)/trsv.odb
 
 # BENCH CHECK

@@ -8,7 +8,7 @@ patience = 3
 # pins. The RTL and constraints are release 2.0's source copy, and the testbench is release 1.2's.
 [files]
 synth = "build/synth_2_0/trsv.v"
-def = "build/hold_2_0/trsv.def"
+def = "build/ports_2_0/trsv.def"
 gds = "build/views/trsv.gds"
 
 # MODES
