@@ -1,15 +1,13 @@
 SIGNOFF ?= signoff
 CI_JOBS ?= 8
 CI_CHECKS ?= lock,design,bench,coverage,mutants
-# Earlier releases get the quick function checks, beside the latest release's whole set.
-CI_EARLIER_CHECKS ?= lock,design,bench
-CI_EARLIER_JOBS ?= 3
 
 # RELEASES
-# One sign-off configuration for each release, the latest last.
-SIGNOFF_CONFIGS ?= trsv trsv_1_1 trsv_1_2 trsv_2_0
+# Release 2.0 is the one release offered. Releases 1.0 to 1.2 are withdrawn, and their configurations
+# (trsv, trsv_1_1 and trsv_1_2) stand outside CI and make signoff. Their layouts are still built, because
+# release 2.0 takes release 1.2's die and pins from them.
+SIGNOFF_CONFIGS ?= trsv_2_0
 SIGNOFF_LATEST = $(lastword $(SIGNOFF_CONFIGS))
-SIGNOFF_EARLIER = $(filter-out $(SIGNOFF_LATEST),$(SIGNOFF_CONFIGS))
 RELEASE_SOURCES = build/source_1_1.json build/source_1_2.json build/source_2_0.json
 # Unrouted nets, illegal macros and unconnected supplies on the routed layout, and the committed views
 # against the ones just built
@@ -19,13 +17,10 @@ CI_LAYOUT_CHECKS ?= routing,macros,grid,rebuilt
 
 ci-function: $(addprefix ci-function-,$(SIGNOFF_CONFIGS))
 
-ci-function-$(SIGNOFF_LATEST): $(RELEASE_SOURCES)
-	$(SIGNOFF) run signoff/$(SIGNOFF_LATEST).toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci_$(SIGNOFF_LATEST)
+$(addprefix ci-function-,$(SIGNOFF_CONFIGS)): ci-function-%: $(RELEASE_SOURCES)
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_CHECKS) -j $(CI_JOBS) --out build/signoff/ci_$*
 
-$(addprefix ci-function-,$(SIGNOFF_EARLIER)): ci-function-%: $(RELEASE_SOURCES)
-	$(SIGNOFF) run signoff/$*.toml --only $(CI_EARLIER_CHECKS) -j $(CI_EARLIER_JOBS) --out build/signoff/ci_$*
-
-ci-unit: model-test fp-test periphery-test bench release-tests clear-reset-test
+ci-unit: model-test fp-test periphery-test release-tests clear-reset-test start-readies-test start-readies-test-bad
 
 # The layout checks read the latest release, whose layout the flow's last stage is.
 CI_LAYOUT_CONFIG ?= $(SIGNOFF_LATEST)
@@ -50,8 +45,7 @@ ci:
 	@: > build/ci/times.txt
 
 	# FUNCTION
-	# Every release's configuration, side by side, from the source copies of the ECO releases.
-	$(call ci_step,function,$(MAKE) -j 3 ci-function)
+	$(call ci_step,function,$(MAKE) ci-function)
 	$(call ci_step,bad-inputs,$(MAKE) check-floorplan-bad check-route-bad)
 
 	# FLOW AT FULL SIZE
@@ -59,32 +53,33 @@ ci:
 	# layout checks run three at a time, because the layout checks' routing check takes longest and uses
 	# few cores.
 	$(call ci_step,flow-and-unit,$(MAKE) -j 2 views ci-unit)
-	$(call ci_step,flow-checks,$(MAKE) check-release-1.0 check-release-1.1 check-floorplan check-final check-route \
+	$(call ci_step,flow-checks,$(MAKE) check-release-1.0 check-release-1.1 check-release-1.2 check-floorplan check-final check-route \
 	    check-bench-2-0 check-bench-2-0-bad fp-equivalence fp-equivalence-bad sequencer-proof sequencer-proof-bad)
 	$(call ci_step,layout-netlist-early,$(MAKE) -j 3 ci-layout ci-early equivalence scan-sim xprop-sim)
 	@echo "ci: passed"
 
 # SIGN-OFF
-# The layout of every release to GDS and the hand-off views, the project's own checks of what sign-off does
-# not measure, and one whole sign-off run for each release with the release bars, side by side. Stages
+# Release 2.0's layout to GDS and the hand-off views, the project's own checks of what sign-off does not
+# measure, and one whole sign-off run of each configuration in SIGNOFF_CONFIGS with the release bars. Stages
 # whose inputs have not changed are kept, so a clean rebuild needs an empty build folder. At a release no
 # item may be open, and the main figures must lie within 2% of runs/signoff.csv, so anything that misses
 # fails the run; only SIGNOFF PASS is signed off. A change that moves those figures is recorded first by
-# make signoff-record, in a whole run of its own (SIGNOFF_CONFIGS names the releases to record).
+# make signoff-record, in a whole run of its own.
 # SIGNOFF_PARALLEL runs side by side, each with SIGNOFF_JOBS jobs, share the machine's cores and memory. Two
-# runs of five jobs took 38 GB at their peak on a 47 GB machine, so three runs get three jobs each.
-SIGNOFF_PARALLEL ?= 3
-SIGNOFF_JOBS ?= 3
+# runs of five jobs took 38 GB at their peak on a 47 GB machine.
+SIGNOFF_PARALLEL ?= 1
+SIGNOFF_JOBS ?= 5
 
 .PHONY: signoff signoff-record own-checks layouts
 
 layouts:
-	$(MAKE) views views-1-1 views-1-2 picture release-gds
+	$(MAKE) views picture
 
 own-checks:
-	$(MAKE) check-release-1.0 check-release-1.1 eco-1-2 eco-1-2-bad check-floorplan check-final check-route bench \
-	    release-tests scan-sim xprop-sim equivalence gather-proof gather-proof-bad sequencer-proof sequencer-proof-bad \
-	    check-bench-2-0 check-bench-2-0-bad clear-reset-test clear-reset-test-bad fp-equivalence fp-equivalence-bad
+	$(MAKE) check-release-1.0 check-release-1.1 check-release-1.2 check-floorplan check-final check-route release-tests scan-sim \
+	    xprop-sim equivalence gather-proof gather-proof-bad sequencer-proof sequencer-proof-bad check-bench-2-0 \
+	    check-bench-2-0-bad clear-reset-test clear-reset-test-bad start-readies-test start-readies-test-bad \
+	    fp-equivalence fp-equivalence-bad
 
 # $(1) is the configuration, $(2) the bar. Each run writes its own log, whose verdict is shown.
 define signoff_release

@@ -44,7 +44,7 @@ RTL_FILES_2_0 = $(if $(wildcard build/source_2_0.json),$(shell python3 -c 'impor
 # the checkout.
 .PHONY: release-tests release-tests-1.1 release-tests-1.2 release-tests-2.0
 
-release-tests: release-tests-1.1 release-tests-1.2 release-tests-2.0
+release-tests: release-tests-2.0
 
 release-tests-1.1: build/source_1_1.json
 	$(MAKE) -C build/source_1_1 model-test periphery-test bench xprop-sim-rtl

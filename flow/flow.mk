@@ -452,6 +452,13 @@ build/eco_1_2/trsv.odb: build/eco_1_2/patch.txt
 
 build/eco_1_2/trsv.def build/eco_1_2/trsv.v build/eco_1_2/trsv.spef: build/eco_1_2/trsv.odb
 
+# RELEASE 1.2
+# Release 2.0 takes its die and pins from release 1.2's routed DEF, which must be release 1.2's, byte for byte.
+.PHONY: check-release-1.2
+
+check-release-1.2: build/eco_1_2/trsv.odb
+	sha256sum --check release/1.2/layout.sha256
+
 # Worst setup at SS and hold at SS and FF in each mode, after the ECO and on release 1.1.
 build/eco_1_2/timing_%.txt: build/eco_1_2/trsv.odb flow/eco_timing.tcl
 	@STAGE_IN=build/eco_1_2/trsv.odb CORNERS="slow fast" TIMING_MODE=$* TIMING_OUT=$@ $(PNR) flow/eco_timing.tcl \
