@@ -18,7 +18,7 @@ module trsv_start_readies_tb;
   localparam int LIST_ENTRIES = 32;
   localparam int ACCESS_LIMIT = 100;        // reg_clk cycles for one register access
   localparam int TRANSFER_LIMIT = 200;      // clk cycles for one word on an open port
-  localparam int START_LIMIT = 200;         // clk cycles from the START write to busy
+  localparam int START_LIMIT = 200;         // clk cycles from the START write to the start edge
   localparam int OUTPUT_LIMIT = 5000;       // clk cycles from the start to the last output transfer
   localparam int REPORT_LIMIT = 8;          // ready faults printed per case
   localparam int QUIET_CYCLES = 32;         // clk cycles watched for extra output after a case
@@ -494,7 +494,7 @@ module trsv_start_readies_tb;
     if (last_beat_edge != edge_count) begin
       fail("the rhs_last beat was not taken at the last edge");
     end
-    if (dut.u_csr.busy !== 1'b1) begin
+    if (dut.u_csr.idle !== 1'b0) begin
       fail("no solve started at the edge that took the rhs_last beat");
     end
     window_start = last_beat_edge;
@@ -504,8 +504,9 @@ module trsv_start_readies_tb;
   endtask
 
   // CASE 2, START WRITE
-  // The ports do not show the edge G at which the compute side takes the START write, so G is found
-  // from the register block's busy, which rises at it.
+  // The ports do not show the edge G at which the compute side takes the START write. G is found from
+  // the register block's idle, a registered state decode that falls at G. Its busy output is not used,
+  // because release 2.0 raises it combinationally in the cycle before G.
   task automatic run_start_write();
     current_case = "CTRL.START";
     reset_both();
@@ -520,9 +521,9 @@ module trsv_start_readies_tb;
         do begin
           @(negedge clk);
           waited++;
-        end while (dut.u_csr.busy !== 1'b1 && waited < START_LIMIT);
-        if (dut.u_csr.busy !== 1'b1) begin
-          fail($sformatf("busy not high %0d cycles after the START write began", START_LIMIT));
+        end while (dut.u_csr.idle !== 1'b0 && waited < START_LIMIT);
+        if (dut.u_csr.idle !== 1'b0) begin
+          fail($sformatf("idle still high %0d cycles after the START write began", START_LIMIT));
         end else begin
           window_start = edge_count;
           start_name = "G";
