@@ -201,7 +201,7 @@ Addresses count 32-bit words. Unmapped addresses read as zero and ignore writes.
      - RW
      - [9:0] Unknown of each exchange-list entry.
 
-A START write or an AUTO_START beat sets STATUS.BUSY and SOLVING in the next cycle. The core starts five cycles after it, once every transfer accepted before the readies fell has reached its memory. STATUS.DONE, ERROR, ERROR_CODE and OVERRUN clear when a solve starts. The specification's Deadline monitor section gives the cycle at which OVERRUN is set, and the edge at which a write clears OVERRUN_COUNT. The counters hold their values until the next solve starts, and ERROR_BEAT until the next error. Register reset values are zero apart from ID.
+A START write or an AUTO_START beat sets STATUS.BUSY and SOLVING in the next cycle, and ``fl_ready``, ``rhs_ready`` and ``bxi_ready`` are low from that cycle. The core starts five cycles after it, once every transfer accepted up to the start has reached its memory. STATUS.DONE, ERROR, ERROR_CODE and OVERRUN clear when a solve starts. The specification's Deadline monitor section gives the cycle at which OVERRUN is set, and the edge at which a write clears OVERRUN_COUNT. The counters hold their values until the next solve starts, and ERROR_BEAT until the next error. Register reset values are zero apart from ID.
 
 Order and contention
 --------------------

@@ -407,3 +407,5 @@ Three changes keep the exchange and right-hand-side inputs inside their budgets.
 - The exchange-in valid pin goes straight to a register without reset. The transfer is taken when that register and a copy of ``bxi_ready`` registered beside it are both set, which is the same cycle as before.
 - The count of output words in flight forms both of its next values ahead of the send, which arrives late from ``sol_ready`` and ``bxo_ready``, and the send only selects between them.
 - SOLVE_CYCLES and STALL_CYCLES clear at the edge after a start instead of at the start's own edge, which takes the start decode from the west pins off their 64 flops. No solving cycle falls between the two edges, because a start is followed by four cycles of the start wait, and a read of either counter in that cycle returns 0, as it did before.
+
+One change moves the input readies. ``fl_ready``, ``rhs_ready`` and ``bxi_ready`` are registered from busy or the start being taken, so they are low from the cycle after the edge that takes a START write or an AUTO_START beat, as the Interface document's Order and contention table requires. A transfer offered in that cycle waits until after the last exchange-out transfer.

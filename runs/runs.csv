@@ -35,3 +35,5 @@ r31,2026-12-23,eco,2.6,0.0,6.2,0,0,26408,70504
 r32,2026-12-23,record,2.4,0.0,4.7,0,0,26408,70504
 r33,2026-12-23,release,2.4,0.0,4.7,0,0,26408,70504
 r34,2026-12-23,release,2.4,0.0,4.7,0,0,26408,70504
+r35,2026-12-24,eco,2.8,0.0,6.5,0,0,26492,72280
+r36,2026-12-24,record,2.7,0.0,6.4,0,0,26492,72280

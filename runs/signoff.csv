@@ -57,17 +57,17 @@ trsv-2.0,bench_overrun_solves,6
 trsv-2.0,bench_refill16_solve_cycles,150
 trsv-2.0,bench_result_cycles,14
 trsv-2.0,bench_solve_cycles,1070
-trsv-2.0,cell_area_um2,10326.3
+trsv-2.0,cell_area_um2,10410.2
 trsv-2.0,core_area_um2,39892.6
 trsv-2.0,die_area_um2,40956.4
-trsv-2.0,excepted_endpoints,2356
+trsv-2.0,excepted_endpoints,2352
 trsv-2.0,exceptions,16
-trsv-2.0,hold_slack_ns,0.004684
+trsv-2.0,hold_slack_ns,0.006375
 trsv-2.0,max_delays_ns,0.769
 trsv-2.0,period_ns,0.769
-trsv-2.0,power_mw,162.005
-trsv-2.0,setup_slack_ns,0.002358
+trsv-2.0,power_mw,162.108
+trsv-2.0,setup_slack_ns,0.002679
 trsv-2.0,solve_ns,822.83
-trsv-2.0,synth_cells,56532
-trsv-2.0,timed_endpoints,42808
-trsv-2.0,wire_length_um,612825
+trsv-2.0,synth_cells,59471
+trsv-2.0,timed_endpoints,42806
+trsv-2.0,wire_length_um,608319
