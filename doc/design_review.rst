@@ -80,8 +80,8 @@ Rows R1 to R10 come from the plan's design review, which worked concrete cases t
    * - S4
      - Exchange-in or right-hand-side writes during a solve change a cached unknown under the solve, and a new right-hand side can overwrite a solution not yet sent.
      - serious
-     - ``rhs_ready`` and ``bxi_ready`` stay low from a solve's start until its last exchange-out transfer.
-     - Testbench runs test=backpressure and test=ports.
+     - ``fl_ready``, ``rhs_ready`` and ``bxi_ready`` stay low from a solve's start until its last exchange-out transfer.
+     - Testbench runs test=backpressure and test=ports, and ``make start-readies-test``, which offers a word on each of the three ports in the cycle after a START write and after an AUTO_START beat.
    * - S5
      - The hazard rules had a row's unknown leave the destination list at writeback "in order". A one-beat row in the other slot writes back before a longer row that opened first, a list popped at its head then drops the open row, and a later refill of that unknown is written with the old value and not pending.
      - serious
@@ -120,13 +120,13 @@ Rows R1 to R10 come from the plan's design review, which worked concrete cases t
    * - G4
      - A netlist resynthesized with restructured arithmetic and copied registers could leave the floorplan check's band at 62%, and the draft did not say whether 62% still holds.
      - serious
-     - 62% stands, with about 9,660 um2 of cells allowed for. Release 2.0's netlist holds 8,831 um2 with scan flops, so it starts at 61.9%.
+     - 62% stands, with about 9,660 um2 of cells allowed for. Release 2.0's netlist holds 9,098 um2 with scan flops (r35), 62.6% at the floorplan, and the check counts 62.3% on the placement.
      - The floorplan check on release 2.0's placement (``make check-floorplan``).
    * - G5
      - A locked pending row ``*`` lets any item be listed while work lands, the bench's among them.
      - moderate
      - Kept, so that work can land while the grade closes. A release needs SIGNOFF PASS with the release bars, so no row survives to it.
-     - ``signoff run --release`` on trsv-2.0 in the release run r34, with ``tb/pending`` empty.
+     - ``signoff run --release`` on trsv-2.0 in the release run r37, with ``tb/pending`` empty.
    * - G6
      - The draft goal ``solve_ns`` multiplied the cycles by a fixed 0.769, so a block left at a longer period would report a solve time that it does not have.
      - moderate

@@ -361,11 +361,11 @@ Release 2.0
 -----------
 
 Release 2.0 is built anew in release 1.2's die, so the outline, rows and macro places are those derived
-above. Its netlist at 769 ps holds 8,831 um2 of cells with every flop at its scan twin's size, against
-8,840 um2 for release 1.0, because synthesis for the shorter period took faster cells in place of larger
-ones. With the macros' 15,871 um2 in the core of 604 rows of 4,530 sites (39,893 um2), the starting
-utilization is 61.9%, within the floorplan check's two points of 62%. The design review had allowed for
-9,660 um2.
+above. Its netlist at 769 ps holds 9,098 um2 of cells with every flop at its scan twin's size (floorplan
+stage of r35), against 8,840 um2 for release 1.0. With the macros' 15,871 um2 in the core of 604 rows of
+4,530 sites (39,893 um2), that is 62.6% at the floorplan. The floorplan check judges the starting
+utilization on the placement, where repair has already resized some synthesized cells and removed others,
+and counts 62.3% there (r35), within its two points of 62%. The design review had allowed for 9,660 um2.
 
 The pins are not placed again. The floorplan stage copies each of the 641 signal pins from release 1.2's
 routed DEF with its layer, shape and place, and fails on a port that the DEF does not place. Sign-off's
@@ -377,10 +377,18 @@ would move the channels that the pin edges face. The clock tree, the power grid 
 built as for release 1.0. Spare cells are spread on the routed layout as in release 1.1, one group at
 the centre of each unit (``flow/spares.tcl``).
 
-After routing, repair and the ECO rounds the cells fill 66% of the core. Repair took the SLVT share past
-the 35% that the requirements allow, so a round after the setup ECO returns SLVT cells with at least 30 ps
-of setup slack to LVT of the same footprint, in batches that must keep the worst slack and the count of
-failing ends, until 32% are left. The footprint and pins stay, so no wire changes.
+Repair can take the SLVT share past the 35% that the requirements allow. A round after the setup ECO
+therefore returns SLVT cells with at least 30 ps of setup slack to LVT of the same footprint, in batches
+that must keep the worst slack and the count of failing ends, until 32% are left. The footprint and pins
+stay, so no wire changes. In r35 the setup ECO left 25.7%, and the round changed no cell. A hold ECO
+follows.
+
+The last round (``flow/ports.tcl``) reads the routed parasitics before the constraints, as sign-off does,
+so that the port registers' reference pin is chosen on routed arrivals. On input port paths with less than
+4 ps of setup slack it swaps cells one threshold faster, keeping a swap only while every path through the
+cell keeps 4 ps of hold. In r35 it changed 26 cells (23 hold buffers and 3 input buffers) and no wire. The
+routed layout then fills 66.4% of the core, with 25.6% SLVT cells and hold buffers at 3.8% of the cell
+area (``make check-final`` on r35's layout).
 
 Checks
 ------

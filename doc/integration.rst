@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The chip's top level places twelve copies of the block. The block's behaviour at its ports is in the Interface document, and its floorplan in the Floorplan document. Every figure below names the run (``r`` numbers are records in ``runs/``) or the command that gave it. Release 1.0's release run is r20, release 1.1's is r22, whose figures equal those of the record run r21, and release 1.2's is r29, whose figures equal those of the record run r26. Release 2.0's release run is r34, whose figures equal those of the record run r32.
+The chip's top level places twelve copies of the block. The block's behaviour at its ports is in the Interface document, and its floorplan in the Floorplan document. Every figure below names the run (``r`` numbers are records in ``runs/``) or the command that gave it. Release 2.0's release run is r37, whose figures equal those of the record run r36. Releases 1.0, 1.1 and 1.2 are withdrawn (README, Status). Their release runs were r20, r22 and r29, and the figures of r22 and r29 equal those of the record runs r21 and r26.
 
 Release 2.0
 -----------
@@ -9,7 +9,7 @@ Release 2.0
 Release 2.0 is the 1.3 GHz grade of release 1.2. Its function and register map are release 1.2's, and it
 takes release 1.2's slot: the same die, 247.86 x 165.24 um, and the same 643 pins in the same order, with
 the same shapes on the same layers. Sign-off's frozen check holds the ports, pins, pin order and outline to
-release 1.2's routed DEF (r32: 0 changes). Every layer inside the block is new. For the top level:
+release 1.2's routed DEF (r36: 0 changes). Every layer inside the block is new. For the top level:
 
 - ``clk`` runs at 769 ps. ``reg_clk`` and the scan shift stay at 10 ns. The port budgets are the same
   times as for release 1.2 (factor load 300 ps, right-hand side 330 ps, solution 375 ps, exchange 540 ps in
@@ -18,54 +18,59 @@ release 1.2's routed DEF (r32: 0 changes). Every layer inside the block is new. 
   on ``clk`` in functional mode are 384.5 ps, half the period.
 - Read again: all six views in ``views/``, which are release 2.0's. The abstract's pins equal release
   1.2's, pin for pin, and its obstructions are new. The Liberty models, both SDC views and the scan chains
-  are new, and the SDC views' reference register is chosen on the routed parasitics (Release 2.0's views,
-  read in r33, below). Release 1.2's views stay in ``release/1.2/views``.
+  are new (Release 2.0's views, read on r35's layout, below). Release 1.2's views stay in
+  ``release/1.2/views``.
 - The scan chains are stitched anew: still 16, 15 on ``clk`` and one on ``reg_clk``, none mixing clocks, the
   longest 631 flops. The test program's patterns must be regenerated from ``views/scan_chains.txt``.
-- The mean clock arrival at the port registers from an ideal edge at the pin is 240.0 ps at SS and 144.7 ps
-  at FF on ``clk``, and 52.2 ps and 34.1 ps on ``reg_clk`` (view sessions of ``make views``). Sign-off,
-  counting the specification's BUFx4 on the pin, gives 255.4 ps at SS, 188.9 ps at TT and 152.5 ps at FF on
-  ``clk`` (r32). The top balances its interface registers against these.
+- The mean clock arrival at the port registers from an ideal edge at the pin is 229.6 ps at SS and 138.2 ps
+  at FF on ``clk``, and 48.2 ps and 32.4 ps on ``reg_clk`` (view sessions of ``make views`` on r35's
+  layout). Sign-off, counting the specification's BUFx4 on the pin, gives 261.7 ps at SS, 190.2 ps at TT
+  and 150.6 ps at FF on ``clk``, and 76.9, 55.3 and 43.7 ps on ``reg_clk`` (r36). The top balances its
+  interface registers against these.
+- ``fl_ready``, ``rhs_ready`` and ``bxi_ready`` are low from the cycle after the edge that takes a start,
+  whether a START write or an AUTO_START beat (Interface, Order and contention). A word that the top's
+  drivers of ``fl_valid``, ``rhs_valid`` or ``bxi_valid`` offer from that cycle on waits, because the
+  readies stay low until the solve's last exchange-out transfer.
 - 329 spare cells in 20 groups stay for later metal-only fixes, spread as in release 1.1.
 
-The block's figures for releases 1.2 and 2.0, from the sign-off runs r26 and r32:
+The block's figures for releases 1.2 and 2.0, from the sign-off runs r26 and r36:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Release 1.2 (r26)
-     - Release 2.0 (r32)
+     - Release 2.0 (r36)
    * - Compute clock
      - 833 ps
      - 769 ps
    * - Setup slack at SS, functional mode
      - +21.4 ps
-     - +2.4 ps, on the exchange's ready
+     - +2.7 ps, on the exchange's ready
    * - Hold slack at FF and SS
      - +7.8 and +18.7 ps
-     - +4.7 and +11.3 ps
+     - +6.4 and +13.9 ps
    * - Port skew and mean insertion, ``clk`` at SS
      - 20.0 and 256.7 ps
-     - 15.9 and 255.4 ps
+     - 13.3 and 261.7 ps
    * - IR drop, VDD and VSS
      - 2.05% and 2.16%
      - 2.16% and 2.28%
    * - Power at TT on the workload, with the SRAMs at the requirements' estimates
      - 154.8 mW at 1.2 GHz
-     - 162.0 mW at 1.3 GHz, 147.3 mW of it in the SRAMs
+     - 162.1 mW at 1.3 GHz, 147.3 mW of it in the SRAMs
    * - Energy of the workload's solve (sign-off's power check)
      - not recorded
-     - 916 nJ
+     - 917 nJ
    * - Solve of the workload
      - 1,070 cycles, 891 ns
      - 1,070 cycles, 822.8 ns
    * - Cells placed, macros aside
      - 68,280
-     - 70,504
+     - 72,280
    * - SLVT share and hold buffers (``make check-final``)
      - 18.9% and 4.0% of the cell area
-     - 30.8% and 4.1%
+     - 25.6% and 3.8%
    * - Longest scan chain
      - 638 flops
      - 631 flops
@@ -160,7 +165,7 @@ The table above gives release 1.1's figures beside those of releases 1.0 and 1.2
 Hand-off views
 --------------
 
-``make views`` writes every view from release 2.0's last routed database (``build/hold_2_0/trsv.odb``) into ``build/views/``. ``make release-views`` copies the six views that the top level reads into ``views/``, where they are committed. Each of them opens with a line that says it was generated by ``make views``, and sign-off's rebuilt check holds each committed file to the one just built. Two rebuilds from one database gave identical files (r17). Release 1.1's six views stay in ``release/1.1/views`` and release 1.2's in ``release/1.2/views``. ``make views-1-1`` and ``make views-1-2`` rebuild them from those releases' layouts into ``build/views_1_1`` and ``build/views_1_2``, where each release's sign-off configuration holds them equal (r25 for release 1.1; release 1.2's rebuilt byte for byte after release 2.0's flow changes). The sections below Release 2.0 give release 1.2's figures unless they say otherwise.
+``make views`` writes every view from release 2.0's last routed database (``build/ports_2_0/trsv.odb``) into ``build/views/``. ``make release-views`` copies the six views that the top level reads into ``views/``, where they are committed. Each of them opens with a line that says it was generated by ``make views``, and sign-off's rebuilt check holds each committed file to the one just built. Two rebuilds from one database gave identical files (r17). Release 1.1's six views stay in ``release/1.1/views`` and release 1.2's in ``release/1.2/views``. ``make views-1-1`` and ``make views-1-2`` rebuild them from those releases' layouts into ``build/views_1_1`` and ``build/views_1_2``. They run outside ``make signoff`` and CI now that the releases are withdrawn, and release 1.2's rebuilt equal to its released views in r35. The sections below Release 2.0 give release 1.2's figures unless they say otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -424,10 +429,15 @@ What was read, and what was not:
 - The models of release 1.1 read as release 1.0's did at the ports quoted above: ``sol_data[0]`` 387.1 to 464.3 ps at SS and 215.4 to 249.4 ps at FF with the top's derates, ``bxi_data[0]`` setup -37.2 ps at SS (r21).
 - Not read: the GDS, and the netlist and parasitics as a top's flat timing would read them with ``read_spef -path``. No top-level layout was routed to the LEF's pins.
 
-Release 2.0's views, read in r33
---------------------------------
+Release 2.0's views, read on r35's layout
+-----------------------------------------
 
-``make read-views`` read release 2.0's six views on the routed layout of r33, which r34 rebuilt byte for byte, without a stop or a new warning. The constraint views are those of commit 8da24bc, whose view sessions read the parasitics before the constraints, so that the port registers' reference pin is the register nearest the routed mean arrival (``u_csr.exchange_list[51]``). The views of 4754d69 named a register chosen before the parasitics were read, 10.7 ps under that mean; releases 1.1 and 1.2 keep theirs as released.
+``make read-views`` read release 2.0's six committed views on r35's routed layout (``build/ports_2_0``)
+without a stop or a warning, and sign-off's rebuilt check found them equal to the views that r36 built from
+that layout. The view sessions read the routed parasitics before the constraints, so each port's reference
+register is the one nearest the routed mean arrival: ``g_lane[4].u_lane.u_mul.s1_product_low[28]`` for
+every ``clk`` port and ``u_regport.reg_rdata[13]`` for every ``reg_clk`` port (``views/trsv_func.sdc`` and
+``views/trsv_shift.sdc``).
 
 The model's arcs, worst port of each group, with every delay outside the block at zero:
 
@@ -439,37 +449,41 @@ The model's arcs, worst port of each group, with every delay outside the block a
      - Hold, SS / FF (ps)
      - Clock to output, SS / FF (ps)
    * - Factor load
-     - -27.4 / -40.0
-     - 153.6 / 107.4
-     - 442.8 to 476.9 / 242.5 to 254.7
+     - 14.9 / -24.2
+     - 101.4 / 81.1
+     - 446.5 to 483.8 / 244.4 to 256.2
    * - Right-hand side
-     - 50.9 / 13.1
-     - 173.9 / 117.6
-     - 472.5 to 509.6 / 257.7 to 271.4
+     - 65.8 / 23.1
+     - 137.4 / 97.5
+     - 413.6 to 456.5 / 231.4 to 245.8
    * - Solution
-     - 56.5 / 22.7
-     - 132.8 / 92.8
-     - 383.7 to 480.5 / 220.5 to 264.3
+     - 104.0 / 35.7
+     - 119.4 / 80.2
+     - 367.2 to 469.9 / 208.1 to 259.3
    * - Exchange in
-     - -69.7 / -58.6
-     - 172.9 / 117.1
-     - 325.5 to 344.6 / 195.3 to 205.6
+     - -59.9 / -50.4
+     - 151.6 / 105.9
+     - 329.6 to 354.6 / 196.1 to 206.5
    * - Exchange out
-     - -69.0 / -45.0
-     - 190.6 / 118.0
-     - 322.3 to 370.3 / 192.2 to 214.2
+     - -63.5 / -41.1
+     - 184.1 / 109.3
+     - 323.5 to 367.9 / 191.2 to 224.0
    * - Register port (``reg_clk``)
-     - 257.9 / 117.2
-     - 2.2 / 10.3
-     - 234.3 to 315.7 / 120.5 to 154.0
+     - 300.4 / 137.8
+     - -7.6 / 6.9
+     - 215.9 to 327.0 / 113.7 to 157.7
    * - Test
-     - 132.7 / 53.8
-     - 196.0 / 117.2
-     - 310.1 to 464.5 / 152.9 to 262.4
+     - 128.5 / 48.8
+     - 168.2 / 105.4
+     - 331.0 to 455.7 / 160.5 to 261.1
 
-For the exchange inputs at SS: 240.0 + 540 - 69.7 = 710.3 ps against 744 ps (the period less the uncertainty), a margin of 33.7 ps at the model's pin with an ideal input edge. Sign-off, which drives the pin through a BUFx4 and extracts its own parasitics, leaves 2.4 ps on ``bxo_ready``.
+For the exchange inputs at SS: 229.6 + 540 - 59.9 = 709.7 ps against 744 ps (the period less the
+uncertainty), a margin of 34.3 ps at the model's pin with an ideal input edge. The rules of Timing models
+and port budgets, above, hold for these models too. With the top's 5% derate, ``sol_data[0]`` reads 391.5
+to 470.2 ps at SS from the model and 391.6 to 470.0 ps on the routed netlist with ``trsv_func.sdc``, and
+217.6 to 252.8 ps against 217.6 to 252.6 ps at FF.
 
-The SDC views on the routed netlist, worst slack of each reading, with 42 unconstrained endpoints in each (the same kinds as in release 1.1):
+The SDC views on the routed netlist, worst slack of each reading:
 
 .. list-table::
    :header-rows: 1
@@ -478,19 +492,23 @@ The SDC views on the routed netlist, worst slack of each reading, with 42 uncons
      - Worst setup slack (ps)
      - Worst hold slack (ps)
    * - Functional, SS
-     - 15.0 (``bxo_ready``)
-     - 11.5
+     - 8.2, inside the block (exchange in 15.5, ``bxo_ready`` 19.1)
+     - 13.1, inside the block
    * - Functional, FF
-     - 91.6
-     - 6.2 (inside the block; ``bxo_ready`` 8.1)
+     - 97.2, on the exchange-out outputs
+     - 5.6, on ``bxo_ready``
    * - Shift, SS
-     - 166.7
-     - 11.5
+     - 220.4, on the reset bounds
+     - 13.1
    * - Shift, FF
-     - 425.9
-     - 6.2
+     - 461.5, on the reset bounds
+     - 5.6
 
-With 4754d69's views the same readings gave 24.0 ps of setup at SS and 0.0 ps of hold at FF, both on ``bxo_ready`` (r33). The remaining gap to sign-off's +2.4 ps is about 10 ps of the input's driving cell, which the views leave out, and sign-off's own extraction and reference register.
+Every reading leaves 42 endpoints unconstrained, the same kinds as in release 1.1. The timer also names
+the 9 spare flops as unclocked and the two reset inputs as without an input delay, since they carry only
+their one-period bound. Sign-off reads +2.7 ps of setup at SS on ``bxo_ready`` and +6.4 ps of hold at FF
+inside the block (r36). The gap in setup is mainly the input's driving cell, which the views leave out
+(about 10 ps on the same port in r33), and sign-off's own extraction and reference register.
 
 Resets
 ------
