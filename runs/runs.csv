@@ -37,3 +37,4 @@ r33,2026-12-23,release,2.4,0.0,4.7,0,0,26408,70504
 r34,2026-12-23,release,2.4,0.0,4.7,0,0,26408,70504
 r35,2026-12-24,eco,2.8,0.0,6.5,0,0,26492,72280
 r36,2026-12-24,record,2.7,0.0,6.4,0,0,26492,72280
+r37,2026-12-24,release,2.7,0.0,6.4,0,0,26492,72280
